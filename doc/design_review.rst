@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements, once before any
+design work (R1 to R11) and again on the plan as it then stood (S1 to S5). Each finding below has its failing case,
+its severity, the fix taken into the specification, and the test or run that
+covers it. The bench runs are those of :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A channel at rest has zero difference across an open valve, so the
+       square-root linearization divides by zero and NaN recirculates; a tiny
+       difference gives a conductance that wrecks the elimination.
+     - high
+     - The square root takes ``max(|dp|, dp_lam)``; a closed valve gives zero
+       conductance and source by selection; a pass with a NaN or infinity
+       keeps the old state and sets the sticky error bit.
+     - run ``edge`` (equal pressures, dp at and around ``dp_lam``, subnormal
+       dp, zero openings, a NaN channel)
+   * - R2
+     - Channels finish out of order in converging mode, and the pressure
+       stream named a channel only by its position.
+     - high
+     - A header with channel, passes and flags; ``prs_last`` on the step's last
+       beat; completion order stated in the interface.
+     - runs ``converge`` and ``backpressure``
+   * - R3
+     - A core reset in mid-stream lost a beat and restarted the ingress at
+       channel 0, so later steps ran on other channels' commands.
+     - high
+     - ``cmd_last`` frames a step; after a reset the ingress drops beats until
+       a ``cmd_last`` has passed; a misplaced ``cmd_last`` is a framing error.
+     - run ``core_reset``
+   * - R4
+     - A host access handed to the core was lost when the core alone was
+       reset, and a stale response answered the next read after a control
+       reset.
+     - medium
+     - Each reset is synchronized into the other domain; an outstanding core
+       access ends with SLVERR; responses from before either reset are
+       dropped.
+     - runs ``core_reset``, ``ctl_reset``, ``reset_lengths``
+   * - R5
+     - Steps started on random memory at power-up, and host loads of a state
+       record raced with the solver's write-back.
+     - medium
+     - A run bit that resets to 0; state writes only while stopped and idle;
+       parameter and compliance writes atomic per bank word.
+     - run ``host``
+   * - R6
+     - Radix-4 Booth digits can be negative, so an unsigned mantissa needs a
+       13th partial product and sign extension; without them 1.0 x 1.0 is
+       negative.
+     - high
+     - 13 rows from the zero-extended mantissa, sign extension by the
+       constant-ones method with the negate bit.
+     - FMA unit bench on directed mantissa patterns and random operands
+   * - R7
+     - The front end took 30 to 40 cycles per channel in series with the
+       lanes, so three lanes missed the step.
+     - medium
+     - The front end fills a next-channel buffer while the lanes run.
+     - the model's schedule and ``FIGURE step_cycles`` of run ``workload``
+   * - R8
+     - A channel needs 77 to 102 words, against 64 behind the cell estimate.
+     - medium
+     - A 96-word register file, and ``NUM_LANES`` chosen at the first
+       synthesis.
+     - the model's register allocation; first synthesis count in the plan
+   * - R9
+     - 32 free-running macro clock pins draw about 78 mW, which alone breaks
+       the drop limit.
+     - medium
+     - Every macro clock pin is gated by its port's access enable with an
+       ``ICGx5``.
+     - sign-off power and drop on the workload; clock slew at macro pins
+   * - R10
+     - Scan flops and padding put the first core at 53 to 56% utilization.
+     - medium
+     - Cells sized from the synthesized netlist; the core computed for 52%.
+     - the floorplan script's utilization figure in CI
+   * - R11
+     - Closure adds hold, scan and port buffers, and a reset on every
+       register adds a gate per bit.
+     - medium
+     - Only control and valid registers are reset; macro clocks may arrive
+       early; ``NUM_LANES`` set on the predicted placed count.
+     - cell counts at synthesis and placement in the runs table
+   * - S1
+     - The nodal model had no pump flow or pedal input, so a channel at 0 bar
+       stays at 0 bar whatever the commands say.
+     - high
+     - Pump and pedal codes in the command beat, scaled by parameters, enter
+       as sources at the LPA, PO and MC nodes.
+     - run ``edge`` (a channel at 0 bar raised by pedal and pump)
+   * - S2
+     - A check valve linearized at a reverse difference kept the turbulent
+       tangent, so once opened it still passed reverse flow and the channel
+       oscillated between patterns.
+     - high
+     - A check valve at a reverse or small forward difference gets the
+       laminar conductance and zero source.
+     - run ``edge`` (flow coefficient 1, ``dp_lam`` 1 bar, last dp -4 bar)
+   * - S3
+     - A reset of one domain alone cleared one end of the host toggle
+       handshake, and the difference replayed the last host write.
+     - high
+     - Either reset clears the handshake at both ends; each end waits until
+       both are clear.
+     - run ``replay``
+   * - S4
+     - An asynchronously asserted reset changed ``cmd_ready`` and
+       ``prs_valid`` inside the neighbour's setup window.
+     - medium
+     - Reset assertion and release are both synchronous; the minimum reset
+       length includes the synchronizer.
+     - runs ``core_reset`` and ``reset_lengths``; the outputs come from
+       registers, which timing covers
+   * - S5
+     - A core reset in mid-record left the pressure receiver one beat off
+       until ``prs_last``.
+     - medium
+     - ``prs_first`` marks the first beat of every record.
+     - run ``core_reset``

@@ -1,0 +1,614 @@
+Amadora-HMS specification
+=========================
+
+Amadora-HMS is the brake hydraulic-modulator solver tile of the real-time HIL
+plant-model processor. Every 50 us step it solves the hydraulic unit of 128
+rig channels, which is 45,000 cycles of the 900 MHz core clock. The chip
+carries four tiles. The tile is one flat level, ``hms_tile``, in ASAP7 with 20
+SRAM macros. This document is the specification: function, number format,
+units, memories, clocks and resets, floorplan and the derivation of the main
+sizes. Ports, registers and records are in :doc:`interface`.
+
+Hydraulic model
+---------------
+
+Each channel has two diagonal circuits, ``c`` = 0 and 1. A circuit has five
+nodes and eight orifices.
+
+.. list-table:: Nodes of one circuit
+   :header-rows: 1
+
+   * - n
+     - node
+   * - 0
+     - master cylinder (MC)
+   * - 1
+     - caliper A
+   * - 2
+     - caliper B
+   * - 3
+     - low-pressure accumulator (LPA), also the pump suction
+   * - 4
+     - pump outlet (PO), the brake line behind the switching valve
+
+.. list-table:: Orifices of one circuit, with the direction in which dp is taken
+   :header-rows: 1
+
+   * - o
+     - orifice
+     - from
+     - to
+     - kind
+   * - 0
+     - switching valve
+     - MC
+     - PO
+     - commanded
+   * - 1
+     - high-pressure valve
+     - MC
+     - LPA
+     - commanded
+   * - 2
+     - inlet valve A
+     - PO
+     - caliper A
+     - commanded
+   * - 3
+     - inlet valve B
+     - PO
+     - caliper B
+     - commanded
+   * - 4
+     - outlet valve A
+     - caliper A
+     - LPA
+     - commanded
+   * - 5
+     - outlet valve B
+     - caliper B
+     - LPA
+     - commanded
+   * - 6
+     - pump suction check valve
+     - LPA
+     - PO
+     - check valve, forward from LPA to PO
+   * - 7
+     - pump discharge check valve
+     - PO
+     - MC
+     - check valve, forward from PO to MC
+
+Check valve ``k`` = 2c + (o - 6) numbers the four check valves of a channel.
+The pump is a displacement source. It draws ``q_pump`` from the LPA node and
+delivers it to the PO node. The pedal enters as a flow ``q_mc`` into the MC
+node. Both come from the command beat, so a channel at rest at 0 bar can be
+pressurized by the pedal or by the pump.
+
+Orifice law
+~~~~~~~~~~~
+
+An orifice with flow coefficient ``k``, opening ``a`` and pressure difference
+``dp = p_from - p_to`` passes ``q = k a sign(dp) sqrt(|dp|)`` above the
+laminar threshold ``dp_lam`` and ``q = k a dp / sqrt(dp_lam)`` below it. The
+two agree at ``|dp| = dp_lam``. The conductance unit linearizes the law about
+the pressures of the previous step, ``dp0``, as ``q = g (dp + dp0_eff)``:
+
+* turbulent (``|dp0| > dp_lam``): ``g = k a / (2 sqrt(|dp0|))`` and
+  ``dp0_eff = dp0``;
+* laminar (``|dp0| <= dp_lam``): ``g = k a / sqrt(dp_lam)`` and
+  ``dp0_eff = 0``;
+* closed (commanded opening 0): ``g = 0`` and source 0, by selection.
+
+A check valve is linearized as if open, with ``a = 1``. It is turbulent only
+for a forward ``dp0 > dp_lam``. At a reverse or small forward difference it
+gets the laminar conductance and a zero source, so that a pass that opens it
+sees forward flow for a forward difference. The source term of each orifice
+is ``j = g * dp0_eff``.
+
+Backward Euler
+~~~~~~~~~~~~~~
+
+For node ``n`` with capacitance over the step ``cap_n = C_n / dt`` and
+previous pressure ``pn_n``, the new pressures ``p`` solve
+
+``cap_n p_n + sum_o g_o (p_n - p_other) = cap_n pn_n + s_n - sum_out j_o + sum_in j_o``
+
+where ``s`` is ``q_mc`` at MC, ``-q_pump`` at LPA and ``+q_pump`` at PO. The
+MC, LPA and PO capacitances are parameters. The caliper capacitances come from
+the compliance unit. The LPA volume is integrated as
+``V = V_prev + Clpa (p_LPA - pn_LPA)``.
+
+Check valves and passes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass solves both circuits with an assumed pattern, one open bit per check
+valve. A closed check valve has ``g`` selected to zero in the pass. After the
+pass the check-valve evaluator forms, for each check valve, the next state:
+a closed valve opens if its solved ``dp > 0``; an open valve stays open if its
+solved flow ``q = g dp + j > 0``. "Greater than zero" means sign 0, not zero
+and not NaN. The channel has converged when the next pattern equals the
+assumed one.
+
+The first pass of a step assumes the pattern stored with the channel. In
+converging mode the channel ends at convergence or after the fourth pass. In
+fixed-pass mode every channel runs exactly four passes, and each pass assumes
+the pattern that the previous one produced. The stored pattern is the next
+pattern of the last pass. The channel is flagged as not converged when the
+last pass did not converge.
+
+A pass whose pressures or volumes hold a NaN or an infinity ends the channel at
+once. Its state record is not written, except that the sticky error bit is
+set. Its pressure record carries the pass's results with the error flag.
+
+Valve positions
+~~~~~~~~~~~~~~~
+
+Each commanded valve has an 8-bit position. Every step, before linearizing,
+the position moves towards the 8-bit command by at most the channel's slew
+limit: ``pos = pos_prev + clamp(cmd - pos_prev, -slew, +slew)``. The opening
+used by the conductance unit is the new position, as an integer 0 to 255.
+Flow coefficients are scaled by the host so that ``k`` is per position code.
+
+Number format and arithmetic
+----------------------------
+
+Every real number is IEEE-754 binary32. Every operation rounds to nearest
+even, and the following rules replace the standard's where they differ.
+
+* A subnormal operand is read as zero of the same sign.
+* A result is rounded to 24 significant bits as if the exponent range were
+  unbounded. If the rounded magnitude is below 2^-126 the result is zero with
+  the sign of the exact result. If it is above the largest finite number the
+  result is infinity.
+* Every NaN result is the canonical quiet NaN 0x7FC00000. Invalid operations
+  (infinity times zero, infinity minus infinity) give it.
+* An exact zero sum is +0, unless both terms are -0.
+
+``fma(a, b, c, np, na)`` returns ``(-1)^np a b + (-1)^na c`` with one
+rounding. ``mul(a, b)`` is ``fma(a, b, +0, 0, 1)``, which is the rounded
+product. ``add(a, b)`` and ``sub(a, b)`` are ``fma(a, 1.0, b, 0, 0)`` and
+``fma(a, 1.0, b, 0, 1)``. ``rcp(x)`` is the correctly rounded reciprocal
+under the same rules (zero gives infinity of its sign, infinity gives zero).
+
+Inverse square root
+~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(s)`` in the conductance unit is defined bit-exactly, since its result
+is not correctly rounded. The sign of ``s`` is ignored. NaN gives NaN, zero or
+subnormal gives +infinity, infinity gives +0. For a normal ``s`` with biased
+exponent ``e`` and fraction ``f`` (23 bits), let ``E = e - 127`` and
+``q = E mod 2`` (0 or 1).
+
+1. ``X = q ? {1, f, 0} : {0, 1, f}``, a 25-bit integer whose value is
+   ``X / 2^23``, the significand scaled into [1, 4).
+2. ``i = {q, f[22:17]}`` (7 bits). ``Y0 = T[i]``, where
+   ``T[i] = round(65536 / sqrt(x_mid))`` and ``x_mid`` is the middle of the
+   interval that ``i`` selects: ``(1 + (j + 0.5) / 64) * (q ? 2 : 1)`` with
+   ``j = f[22:17]``. Rounding is half up. Every entry is below 65536.
+3. ``A = (Y0 * Y0) >> 16``, ``B = (X * A) >> 23``, ``C = 3 * 65536 - B``,
+   ``Y1 = (Y0 * C) >> 17``. ``Y1 / 65536`` approximates ``X^(-1/2)`` in
+   (0.5, 1].
+4. The result is ``Y1 / 65536 * 2^(-(E - q) / 2)``, normalized to binary32
+   with the bits of ``Y1`` below its leading one as the fraction (zeros
+   appended), which is exact.
+
+The relative error is below 2^-13, which is far inside the model's own error.
+
+Conductance unit operations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each orifice, in this order of operations:
+
+1. ``dp0 = sub(p_from, p_to)`` on the previous pressures.
+2. Turbulent if open and ``|dp0| > dp_lam`` (commanded valves) or
+   ``dp0 > dp_lam`` (check valves), compared as magnitudes. A NaN ``dp0``
+   counts as turbulent. ``s = turbulent ? |dp0| : |dp_lam|``.
+3. ``r = rsqrt(s)``.
+4. ``ka = mul(k, pos)`` for a commanded valve, with ``pos`` the new position
+   as a binary32 integer; ``ka = k`` for a check valve.
+5. ``g = mul(ka, r)``, then ``g = mul(g, 0.5)`` if turbulent.
+6. ``j = turbulent ? mul(g, dp0) : +0``.
+7. A commanded valve with ``pos = 0`` gets ``g = +0`` and ``j = +0`` in place
+   of the above.
+
+The unit also forms the node terms:
+``q_pump = mul(qs_pump, code_pump)`` with the unsigned pump code,
+``q_mc = mul(qs_mc, code_mc)`` with the signed pedal code, and
+``binit_n = add(mul(cap_n, pn_n), s_n)`` with ``s`` as above (``+0`` at the
+calipers), all as binary32 integers where codes are concerned.
+
+Compliance search
+~~~~~~~~~~~~~~~~~
+
+Each wheel's compliance bank holds 16 curves of 16 segments. A segment word
+holds the segment's start pressure ``p_lo`` (bits 31:0) and the caliper
+capacitance over the step ``cap`` (bits 63:32). Pressures are ordered by the
+key ``key(x) = x[31] ? ~x : x | 0x80000000``, compared unsigned. The search is
+a binary search over the curve that the channel's parameters select:
+``s = 0``, then for ``step`` = 8, 4, 2, 1, ``s = s + step`` if
+``key(p_lo[s + step]) <= key(pn)``. The result is ``cap[s]``. A piecewise
+linear pressure-volume curve has this capacitance as its slope, so the search
+is the curve's interpolation for the linear system.
+
+Solver lane
+-----------
+
+Each lane takes a whole channel and solves both circuits. It holds a register
+file of 96 words, an FMA pipeline, a reciprocal unit and a microcode sequencer.
+
+Register file
+~~~~~~~~~~~~~
+
+Words 0 to 57 hold the channel's coefficients, loaded once per channel, and
+keep them across passes. Words 58 to 95 are temporaries, of which the program
+leaves its results in fixed words: the new pressure of node n of circuit c in
+word 58 + 5c + n and the new LPA volume of circuit c in word 68 + c. Operand addresses 96
+and 97 read +0.0 and +1.0, and 98 to 127 read +0.0.
+
+.. list-table:: Coefficient words
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 0 to 15
+     - ``g`` of orifice o of circuit c at 8c + o
+   * - 16 to 31
+     - ``j`` of orifice o of circuit c at 16 + 8c + o
+   * - 32 to 41
+     - ``cap`` of node n of circuit c at 32 + 5c + n
+   * - 42 to 51
+     - ``binit`` of node n of circuit c at 42 + 5c + n
+   * - 52, 53
+     - previous LPA pressure ``pn_3`` of circuits 0 and 1
+   * - 54, 55
+     - previous LPA volume of circuits 0 and 1
+   * - 56, 57
+     - LPA volume compliance ``Clpa`` of circuits 0 and 1
+
+The load port writes one pair of words (2i, 2i+1) per cycle, so a channel's
+coefficients take 29 cycles. The file is clock-gated per word, because ASAP7
+has no enable flip-flop.
+
+Microcode
+~~~~~~~~~
+
+A pass is one straight-line program, the same for every pass. The lane issues
+one word per cycle from address 0 until the word marked ``last``. A word has
+these fields.
+
+.. list-table:: Microcode word
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``last``
+     - 1
+     - final word of the pass
+   * - ``fma``
+     - 1
+     - issue ``fma(A, B, C, neg_prod, neg_add)`` and write it to ``dst``
+   * - ``dst``
+     - 7
+     - destination word
+   * - ``src_a``, ``src_b``, ``src_c``
+     - 7 each
+     - operand addresses
+   * - ``neg_prod``, ``neg_add``
+     - 1 each
+     - negate the product, negate the addend
+   * - ``gate``
+     - 3
+     - 0: none; 4 to 7: operand B reads +0 when check valve ``gate - 4`` is
+       closed in the assumed pattern
+   * - ``rcp``
+     - 1
+     - also start the reciprocal of this FMA's result
+   * - ``rcp_dst``
+     - 7
+     - destination word of that reciprocal
+   * - ``cap``
+     - 4
+     - at this FMA's write-back: 0 none; 1 to 4 capture ``result > 0`` as
+       ``dp_pos[cap - 1]``; 5 to 8 as ``q_pos[cap - 5]``; 9 OR "result is
+       NaN or infinity" into the pass's error flag
+
+Timing is counted in issue cycles. An FMA issued at cycle t writes its result
+in write slot t + 6, and a word issued at t + 6 or later reads it. With
+``rcp`` set, the reciprocal takes that result and writes in slot t + 22
+(t + 6 + 16), readable from then on. One reciprocal is in flight at a time.
+The register file has one write port, so no two results share a slot. The
+model's scheduler keeps these rules, and the lane does not check them.
+
+The program (see the model's listing) runs, per circuit: assembly of the
+diagonal, the off-diagonal sums and the right-hand side; elimination in the
+order caliper A, caliper B, MC, LPA, PO, which makes no fill-in; back
+substitution; each check valve's ``dp`` and ``q``; the LPA volume. Pressures
+and volumes are checked for NaN and infinity.
+
+Tile data flow
+--------------
+
+A step starts when the run bit is set, the command buffer of the step holds
+128 beats ending with ``cmd_last``, and the previous step has finished (every
+channel stored). The sequencer takes channels in channel order.
+
+1. The load unit reads the channel's state record (one word from each of the
+   eight state banks), its parameter record (two words from each parameter
+   bank) and its command beat (one word from each bank of the step's pair),
+   and forms the new valve positions.
+2. The compliance unit searches the four wheels' curves at the previous
+   caliper pressures.
+3. The conductance unit forms ``g`` and ``j`` for the 16 orifices and the node
+   terms ``binit``.
+4. The load unit collects the 58 coefficient words in the next-channel
+   buffer. When a lane is free, the sequencer streams the buffer into it and
+   starts the first pass. The front end then prepares the following channel.
+5. At the end of each pass the sequencer applies the check-valve evaluator and
+   either starts another pass or ends the channel.
+6. The store unit reads the lane's results, writes the state record and puts
+   the pressure record into the egress FIFO. Records leave in completion
+   order.
+
+State record
+~~~~~~~~~~~~
+
+.. list-table:: State record, 16 words; word w is in state bank w / 2, bits 32 (w mod 2) and up, at address channel
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 0 to 9
+     - pressure of node n of circuit c at 5c + n (bar)
+   * - 10, 11
+     - LPA volume of circuits 0 and 1
+   * - 12 to 14
+     - valve positions: position of valve v of circuit c (v = orifice 0 to 5)
+       in byte 6c + v, bytes packed little-endian from word 12
+   * - 15
+     - bits 3:0 check-valve pattern; bit 4 sticky error; bit 5 not converged
+       in the last step; bits 8:6 passes in the last step; others 0
+
+Parameter record
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Parameter record, 32 words; word w is in parameter bank w / 8, address 2 channel + (w / 4) mod 2, bits 32 (w mod 4) and up
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 0 to 15
+     - flow coefficient ``k`` of orifice o of circuit c at 8c + o
+   * - 16
+     - ``dp_lam``
+   * - 17 to 19, 20 to 22
+     - ``cap`` of MC, LPA and PO of circuits 0 and 1
+   * - 23, 24
+     - ``Clpa`` of circuits 0 and 1
+   * - 25, 26
+     - pump flow scale ``qs_pump`` of circuits 0 and 1
+   * - 27, 28
+     - pedal flow scale ``qs_mc`` of circuits 0 and 1
+   * - 29
+     - bits 3:0, 7:4, 11:8, 15:12 curve of wheels 0 to 3; bits 23:16 valve
+       slew limit
+   * - 30, 31
+     - not used
+
+Wheel ``w`` = 2c + (n - 1) is caliper n of circuit c.
+
+Command beat
+~~~~~~~~~~~~
+
+Byte 6c + v of a beat is the command of valve v of circuit c. Bytes 12 and 13
+are the unsigned pump codes of circuits 0 and 1. Bytes 14 and 15 are the
+signed (two's complement) pedal codes. Beat i of a step is channel i's.
+
+Throughput
+----------
+
+One pass of the program takes at most ``LEN`` cycles, which the model's
+schedule gives, plus a few cycles of sequencer overhead. The first pass of a
+channel adds the 29-cycle load. The step in fixed-pass mode then takes about
+``ceil(128 / NUM_LANES) * (29 + 4 * (LEN + overhead))`` cycles plus the first
+channel's front end and the last record's drain. The 256-cycle bound of one
+pass covers load, program and overhead, and at three lanes the step stays
+within 45,000 cycles. The measured figure is the workload's
+``FIGURE step_cycles``.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.111 ns
+     - core: every register that the solver reads
+   * - ``ctl_clk``
+     - 2.222 ns
+     - control: the AXI4-Lite slave only; ``clk`` divided by two outside the
+       tile, rising edges aligned with every second ``clk`` edge at the pins
+   * - ``fab_clk``
+     - 1.000 ns
+     - fabric: the two 256-bit stages only, asynchronous to both
+
+``clk`` and ``ctl_clk`` are timed as one synchronous 2:1 system, with the same
+time origin. Host requests and responses still cross between them by toggle
+handshakes with two-stage synchronizers, so that the crossing does not depend
+on the alignment of the two clocks at the tile. No signal passes between the
+fabric domain and the others.
+
+In ``shift`` mode the three clocks run at 10 ns in phase, ``scan_en`` is 1 and
+both resets are held inactive. There are eight scan chains. Every clock gate
+is an ASAP7 ``ICG`` cell whose test enable is ``scan_en``.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each is synchronized by a two-stage
+``reset_sync`` on its own clock, and both assertion and release take effect at
+a clock edge, so a handshake output never changes between edges because of a
+reset. Only control and valid registers are reset. Data registers and the
+banks keep their contents.
+
+Each reset is also synchronized into the other domain. The host handshake at
+both ends is held clear while either reset is in effect at that end, so that a
+reset of one side alone leaves no toggle difference that could replay an old
+request.
+
+.. list-table:: Reset action
+   :header-rows: 1
+
+   * - reset
+     - action
+   * - ``rst_n``
+     - Clears the sequencer, lanes, front end, ingress, egress and host port.
+       ``cmd_ready`` and ``prs_valid`` are low from the first ``clk`` edge at
+       which the synchronized reset is in effect. The run bit returns to 0.
+       After release the ingress drops command beats until one with
+       ``cmd_last`` has passed. A host access outstanding at the control side
+       is answered with SLVERR, and core accesses get SLVERR while the core
+       reset is in effect there.
+   * - ``ctl_rst_n``
+     - Clears the AXI4-Lite slave. Its ready and valid outputs are low. The
+       solver runs on. The core side drops any response to a request from
+       before the reset.
+
+Minimum lengths: ``rst_n`` must be low for 8 ``clk`` cycles and ``ctl_rst_n``
+for 8 ``ctl_clk`` cycles. Eight cycles cover the two synchronizer stages, the
+clearing cycle, and the other domain's two stages plus one cycle of clear at
+its slower clock. No bank access needs to finish under reset, because an
+interrupted bank access is discarded and the bank contents are undefined only
+for a write that was cut, which a reset does not do (writes are single-cycle).
+
+Memories
+--------
+
+.. list-table:: Banks
+   :header-rows: 1
+
+   * - bank
+     - macro
+     - count
+     - organization
+   * - state
+     - ``fakeregfile_128x64`` (one read and one write port)
+     - 8
+     - address is the channel; bank k holds words 2k and 2k+1 of the record
+   * - command
+     - ``fakeregfile_128x64``
+     - 4
+     - banks 0 and 1 hold even steps (bits 63:0 and 127:64), banks 2 and 3
+       odd steps; address is the beat
+   * - parameter
+     - ``fakeram_256x128`` (single port)
+     - 4
+     - address is channel times two plus half
+   * - compliance
+     - ``fakeram_256x64`` (single port)
+     - 4
+     - one bank per wheel; address is curve times 16 plus segment
+
+Every read is registered in its wrapper, so read data are valid two cycles
+after the request. Every macro clock pin is gated in its wrapper by the
+access enable of its port, with an ``ICGx5`` cell. In the project's macro
+models a read and a write of one address at one edge of a two-port bank return
+the old word. The design never relies on this: the store writes a channel
+only after its load has read it, and steps do not overlap. A host read that
+meets a store on one address may see either word, as :doc:`interface` states.
+The kit's Liberty for the macros is typical only, so timing derates it by 10%
+at every corner.
+
+Floorplan
+---------
+
+The core is about 271 by 135 um, with the long axis west to east. The SRAM
+field is one band across the middle, as tall as a parameter bank (84 um), with
+logic rows above and below. The front end sits in the centre of the band; the
+lanes take the four corners beside it. Streams and the core clock enter on the
+north edge, AXI4-Lite and scan on the south edge, ``fab_clk`` and ``fab_in``
+on the west edge and ``fab_out`` on the east edge. The two fabric stages stand
+near one and two thirds of the width. Utilization means standard-cell plus
+macro area over core area and starts at 52%.
+
+Unit interfaces
+---------------
+
+Every core unit has ``clk`` and ``rst_n`` (the synchronized core reset, active
+low, synchronous). Units with clock gates also take ``scan_en``. Handshakes
+are valid/ready with the transfer on the edge where both are high, unless a
+port is marked as a pulse.
+
+Memory wrappers
+~~~~~~~~~~~~~~~
+
+``mem_2p_128x64``: ``rd_en``, ``rd_addr[6:0]``, ``rd_data[63:0]`` (valid in
+the second cycle after ``rd_en``, held until the next read), ``wr_en``,
+``wr_addr[6:0]``, ``wr_data[63:0]``, ``wr_mask[63:0]`` (bit set: write).
+``mem_sp_256x128`` and ``mem_sp_256x64``: ``en``, ``we``, ``addr[7:0]``,
+``wdata``, ``rdata`` (valid in the second cycle after a read, held until the
+next read).
+
+``clk_gate``: ``clk``, ``en``, ``test_en``, ``gclk``. ``reset_sync``: ``clk``,
+``arst_n``, ``rst_n``.
+
+Lane
+~~~~
+
+``solver_lane``: load port ``ld_valid``, ``ld_pair[4:0]``, ``ld_data[63:0]``
+(word 2 ld_pair in bits 31:0); pass control ``start`` (pulse, lane idle) with
+``pattern[3:0]`` held for the pass; ``done`` (pulse) with ``dp_pos[3:0]``,
+``q_pos[3:0]`` and ``err`` valid in that cycle and held until the next
+``start``; result read port ``rd_addr[6:0]`` and ``rd_data[31:0]`` one cycle
+later, used only while the lane is idle.
+
+Bank access
+~~~~~~~~~~~
+
+The host port arbitrates the banks that both the solver and the host reach.
+The solver always wins and is never stalled; a host access waits for a cycle
+without a solver request on that bank. The solver side presents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from
+     - use
+   * - ``st_rd_en``, ``st_rd_addr[6:0]``
+     - load unit
+     - read all eight state banks at one address; data on the wrappers'
+       ``rd_data`` two cycles later
+   * - ``st_wr_en``, ``st_wr_addr[6:0]``, ``st_wr_data[511:0]``,
+       ``st_wr_flag_only``
+     - store unit
+     - write a state record; with ``st_wr_flag_only`` only word 15 (bank 7,
+       bits 63:32)
+   * - ``prm_en``, ``prm_addr[7:0]``
+     - load unit
+     - read all four parameter banks at one address
+   * - ``cmp_en[3:0]``, ``cmp_addr[31:0]``
+     - compliance unit
+     - read compliance bank w at ``cmp_addr[8w+7:8w]``
+
+Read data reach both the solver and the host port from the wrappers'
+``rdata`` directly. The command banks are written by the ingress and read by
+the load unit, and the host does not reach them.
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+The host port holds the control register and passes ``run`` and ``fixed_pass``
+to the sequencer. The sequencer returns ``busy`` (a step is in progress),
+``step_count[31:0]``, ``nonconv_count[7:0]`` and ``error_count[7:0]`` (of the
+last finished step). The ingress returns ``frame_err`` (a pulse per framing
+error) and ``buf_full[1:0]``; the sequencer returns ``buf_release`` (a pulse
+when a step has finished with its buffer) and reads the full flags. The store
+unit pushes 128-bit beats into the egress with ``first`` and ``last`` flags
+(``last`` on the third beat of the step's 128th record) by valid/ready.
