@@ -141,6 +141,10 @@ last pass did not converge.
 A pass whose pressures or volumes hold a NaN or an infinity ends the channel at
 once. Its state record is not written, except that the sticky error bit is
 set. Its pressure record carries the pass's results with the error flag.
+The record's converged bit is then 0, and the channel counts in the step's
+error count but not in its count of channels not converged. Word 15 of the
+state record becomes the stored word with the sticky bit set, so the pattern,
+pass count and convergence flag of the previous step stay.
 
 Valve positions
 ~~~~~~~~~~~~~~~
@@ -213,11 +217,16 @@ For each orifice, in this order of operations:
 7. A commanded valve with ``pos = 0`` gets ``g = +0`` and ``j = +0`` in place
    of the above.
 
+The magnitudes of step 2 are compared as the unsigned integers of bits 30:0 of
+the two encodings. For a check valve ``dp0`` must also have sign 0.
+
 The unit also forms the node terms:
 ``q_pump = mul(qs_pump, code_pump)`` with the unsigned pump code,
 ``q_mc = mul(qs_mc, code_mc)`` with the signed pedal code, and
 ``binit_n = add(mul(cap_n, pn_n), s_n)`` with ``s`` as above (``+0`` at the
-calipers), all as binary32 integers where codes are concerned.
+calipers), all as binary32 integers where codes are concerned. At the LPA the
+term is formed as ``sub(mul(cap_3, pn_3), q_pump)``, which gives the same bits
+as adding ``-q_pump``.
 
 Compliance search
 ~~~~~~~~~~~~~~~~~
@@ -230,7 +239,9 @@ a binary search over the curve that the channel's parameters select:
 ``s = 0``, then for ``step`` = 8, 4, 2, 1, ``s = s + step`` if
 ``key(p_lo[s + step]) <= key(pn)``. The result is ``cap[s]``. A piecewise
 linear pressure-volume curve has this capacitance as its slope, so the search
-is the curve's interpolation for the linear system.
+is the curve's interpolation for the linear system. The key is formed from the
+stored bits, so a subnormal pressure is ordered by its encoding and -0 orders
+below +0.
 
 Solver lane
 -----------
@@ -322,11 +333,51 @@ in write slot t + 6, and a word issued at t + 6 or later reads it. With
 The register file has one write port, so no two results share a slot. The
 model's scheduler keeps these rules, and the lane does not check them.
 
+A reciprocal is in flight from slot t + 6 until its write in slot t + 22, so
+the next word with ``rcp`` may issue at t + 16. Because that word's own FMA
+result would then share slot t + 22, the schedule spaces such words at least
+17 cycles apart. A word reads its operands when it issues, so a register word
+can take a new result in any slot after the issue of its last reader. A word
+with ``fma`` = 0 issues nothing and has every field but ``last`` at 0. The
+``last`` word has ``fma`` = 0 and issues at or after the last write slot, so
+every result and capture is in place when it issues.
+
 The program (see the model's listing) runs, per circuit: assembly of the
 diagonal, the off-diagonal sums and the right-hand side; elimination in the
 order caliper A, caliper B, MC, LPA, PO, which makes no fill-in; back
 substitution; each check valve's ``dp`` and ``q``; the LPA volume. Pressures
 and volumes are checked for NaN and infinity.
+
+The order of operations is fixed as follows, because the lane's results must
+match the model bit for bit. Sums are ``add`` and ``sub`` in the order of the
+parentheses. ``g6'``, ``g7'``, ``j6'`` and ``j7'`` are the check-valve terms
+gated by the pattern, each added as ``fma(1.0, x, acc)`` with ``x`` in operand B.
+An update written ``-=`` is one FMA with ``neg_prod``, and ``+=`` one FMA.
+
+* ``G_MP = g0 + g7'``; ``G_LP = g6' + 0``, a copy, since elimination updates it.
+* ``D_A = (cap_1 + g2) + g4``, ``D_B = (cap_2 + g3) + g5``,
+  ``D_MC = (cap_0 + g1) + G_MP``, ``D_LPA = ((cap_3 + g1) + (g4 + g5)) + G_LP``,
+  ``D_PO = ((cap_4 + g2) + (g3 + G_MP)) + G_LP``.
+* ``b_A = (binit_1 + j2) - j4``, ``b_B = (binit_2 + j3) - j5``,
+  ``b_MC = (binit_0 + j7') - (j0 + j1)``,
+  ``b_LPA = ((binit_3 + j1) + (j4 + j5)) - j6'``,
+  ``b_PO = (((binit_4 + j0) - (j2 + j3)) + j6') - j7'``.
+* For X = A, B, MC in this order, with ``L`` and ``P`` its conductances to the
+  LPA and PO (``g4`` and ``g2`` for A, ``g5`` and ``g3`` for B, ``g1`` and
+  ``G_MP`` for MC) and ``r_X = rcp(D_X)``: ``u_X = mul(L, r_X)``,
+  ``w_X = mul(P, r_X)``, ``y_X = mul(b_X, r_X)``, then ``D_LPA -= u_X L``,
+  ``G_LP += u_X P``, ``b_LPA += u_X b_X``, ``D_PO -= w_X P``,
+  ``b_PO += w_X b_X``.
+* With ``r_L = rcp(D_LPA)``: ``u_L = mul(G_LP, r_L)``,
+  ``y_L = mul(b_LPA, r_L)``, ``D_PO -= u_L G_LP``, ``b_PO += u_L b_LPA``.
+* ``p_PO = mul(b_PO, rcp(D_PO))``, ``p_LPA = fma(u_L, p_PO, y_L)``, and for
+  X = A, B, MC ``p_X = fma(u_X, p_LPA, fma(w_X, p_PO, y_X))``.
+* Suction valve ``dp = sub(p_LPA, p_PO)``, ``q = fma(dp, g6', j6)``;
+  discharge valve ``dp = sub(p_PO, p_MC)``, ``q = fma(dp, g7', j7)``.
+* ``V = fma(Clpa, sub(p_LPA, pn_3), V_prev)``.
+
+Each reciprocal is started by the word that forms the last term of its
+argument. A pass takes 10 reciprocals and 148 FMA words.
 
 Tile data flow
 --------------

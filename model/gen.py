@@ -1,0 +1,468 @@
+import math
+import random
+import sys
+from collections import Counter
+from pathlib import Path
+
+from model import fp32
+from model import frontend
+from model import lane
+from model import sanity
+from model import schedule as scheduler
+from model import tile
+from model.channels import Channel, Commands, Raw, compliance_image, physical
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / 'tests' / 'cases'
+CURVES_LOADED = 4
+FMA_RANDOM = 20000
+RCP_RANDOM = 20000
+STEP_START_DRAIN = 300
+
+NEXT_BELOW_ONE = Raw(0x3F7FFFFF)
+NEXT_ABOVE_ONE = Raw(0x3F800001)
+DP_LAM_ODD = Raw(0x3F333333)     # 0.7
+BELOW_ODD = Raw(0x3F333332)
+ABOVE_ODD = Raw(0x3F333334)
+
+
+# WRITING
+def write_lines(path, values, digits):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(''.join(f'{value:0{digits}x}\n' for value in values))
+
+
+def write_case(name, channels, fixed_pass, steps, rom):
+    params = [channel.params() for channel in channels]
+    state = [channel.state() for channel in channels]
+    compliance = compliance_image(CURVES_LOADED)
+    model = tile.Tile(params, state, compliance, rom)
+    expect = []
+    commands = []
+    history = []
+    for step in range(steps):
+        beats = [channel.commands[step].beat() for channel in channels]
+        results, records = model.step(beats, fixed_pass)
+        commands += beats
+        for record in records:
+            expect += record
+        history.append(results)
+
+    folder = CASES / name
+    control = 1 | (fixed_pass << 1)
+    write_lines(folder / 'config.hex', [steps, fixed_pass, CURVES_LOADED, control], 8)
+    write_lines(folder / 'params.hex', [word for words in params for word in words], 8)
+    halves = []
+    for bank in compliance:
+        for word in bank:
+            halves += [word & fp32.MASK, word >> 32]
+    write_lines(folder / 'compl.hex', halves, 8)
+    write_lines(folder / 'state0.hex', [word for words in state for word in words], 8)
+    write_lines(folder / 'cmds.hex', commands, 32)
+    write_lines(folder / 'expect.hex', expect, 32)
+    write_lines(folder / 'state_final.hex', [word for words in model.state for word in words], 8)
+    return model, history
+
+
+def summary(history):
+    lines = []
+    for step, results in enumerate(history):
+        counts = Counter((r.passes, 'converged' if r.converged else 'error' if r.error
+                          else 'not converged') for r in results)
+        text = ', '.join(f'{count} x {passes} {kind}' for (passes, kind), count in sorted(counts.items()))
+        lines.append(f'  step {step}: {text}')
+    return lines
+
+
+# WORKLOAD
+def workload_channels():
+    generator = random.Random('workload')
+    return [physical(generator, 1) for _ in range(128)]
+
+
+# CONVERGE
+def never_converges():
+    """The discharge check valve of circuit 0 has a negative flow coefficient."""
+    channel = Channel()
+    channel.k[7] = -0.3
+    channel.qs_pump[0] = 0.02
+    channel.pressures = [50.0, 40.0, 40.0, 2.0, 55.0] + [30.0, 25.0, 25.0, 2.0, 28.0]
+    channel.volumes = [400.0, 400.0]
+    channel.positions = [0, 0, 255, 255, 0, 0] + [255, 0, 255, 255, 0, 0]
+    channel.pattern = 0
+    command = Commands(valves=list(channel.positions), pump=[200, 0])
+    channel.commands = [command, command]
+    return channel
+
+
+def converges_on_fourth_pass():
+    """Negative check-valve coefficients in circuit 0 take four passes to settle."""
+    channel = Channel(
+        k=[0.0016, 0.000351, 0.000798, 0.000542, 0.000445, 0.000406, -0.424, -1.47,
+           -0.000789, -0.000322, -0.000639, 0.000675, 0.000346, 0.000432, 0.36, 0.232],
+        dp_lam=1.76, caps=[5.54, 116.0, 0.458, 6.11, 107.0, 0.943], clpa=[116.0, 107.0],
+        qs_pump=[0.000244, 0.000568], qs_mc=[0.0023, 0.00387], curves=[2, 3, 1, 0], slew=7,
+        pressures=[48.1, 21.6, 24.4, 1.95, 50.8, 31.8, 1.77, 28.8, 1.42, 28.5],
+        volumes=[227.0, 152.0],
+        positions=[255, 255, 255, 0, 0, 255, 29, 255, 0, 255, 255, 197], pattern=5)
+    command = Commands(valves=[174, 66, 255, 0, 158, 251, 0, 0, 255, 28, 0, 30], pedal=[0, 49])
+    channel.commands = [command, command]
+    return channel
+
+
+def converge_channels():
+    generator = random.Random('converge')
+    channels = [physical(generator, 2) for _ in range(128)]
+    channels[5] = never_converges()
+    channels[6] = converges_on_fourth_pass()
+    return channels
+
+
+def check_converge(history):
+    first = history[0]
+    passes = {r.passes for r in first if r.converged}
+    if passes != {1, 2, 3, 4}:
+        raise AssertionError(f'converge: converged pass counts {sorted(passes)}')
+    for step in range(2):
+        if history[step][5].converged or history[step][5].passes != 4:
+            raise AssertionError(f'converge: channel 5 should not converge in step {step}')
+    if not first[6].converged or first[6].passes != 4:
+        raise AssertionError('converge: channel 6 should converge on pass 4')
+
+
+# EDGE
+def quiet(pressure=0.0):
+    channel = Channel()
+    channel.pressures = [pressure] * 10
+    channel.volumes = [200.0 * pressure] * 2
+    return channel
+
+
+def hold(channel, steps=2, **fields):
+    command = Commands(valves=list(channel.positions), **fields)
+    channel.commands = [command] * steps
+    return channel
+
+
+def equal_pressures():
+    channel = quiet(50.0)
+    channel.positions = [255, 10, 200, 200, 30, 30] * 2
+    channel.pattern = 0xF
+    return hold(channel)
+
+
+def boundary(dp_lam, dp):
+    """Circuit 0 puts dp across inlet A and outlet A, circuit 1 across both check valves."""
+    channel = quiet()
+    channel.dp_lam = dp_lam
+    channel.pressures = [dp, 0.0, dp, dp, dp] + [dp, 0.0, 0.0, dp, 0.0]
+    channel.positions = [128] * 12
+    channel.pattern = 0b0100
+    return hold(channel)
+
+
+def subnormal_dp():
+    channel = quiet()
+    channel.pressures = [Raw(0x00000001), Raw(0x00800000), Raw(0x80400000), Raw(0), Raw(0x00C00000),
+                         Raw(0x80000000), Raw(0x007FFFFF), Raw(0), Raw(0x00800000), Raw(0x80800000)]
+    channel.curves = [3, 3, 3, 3]
+    channel.positions = [100] * 12
+    channel.pattern = 0b0100
+    return hold(channel)
+
+
+def zero_openings(slewed):
+    channel = quiet()
+    channel.pressures = [80.0, 60.0, 40.0, 2.0, 85.0] + [80.0, 60.0, 40.0, 2.0, 75.0]
+    channel.volumes = [400.0, 400.0]
+    if slewed:
+        channel.positions = [10, 15, 20, 5, 20, 1] * 2
+        channel.slew = 20
+    channel.commands = [Commands()] * 2
+    return channel
+
+
+def nan_parameter():
+    channel = quiet(20.0)
+    channel.qs_mc[1] = Raw(fp32.QNAN)
+    channel.positions = [255, 0, 255, 255, 0, 0] * 2
+    return hold(channel, pedal=[10, 10])
+
+
+def signalling_nan_coefficient():
+    channel = quiet(20.0)
+    channel.k[2] = Raw(0x7FA00000)
+    channel.positions = [255, 0, 255, 255, 0, 0] * 2
+    return hold(channel)
+
+
+def infinite_capacitance():
+    channel = quiet(20.0)
+    channel.caps[2] = Raw(fp32.POS_INF)
+    channel.positions = [255, 0, 255, 255, 0, 0] * 2
+    return hold(channel)
+
+
+def singular_then_recovers():
+    """MC of circuit 0 has no capacitance and is cut off in step 0, so its pivot is zero."""
+    channel = quiet(20.0)
+    channel.pressures[5:10] = [20.0, 15.0, 15.0, 2.0, 18.0]
+    channel.caps[0] = 0.0
+    channel.slew = 255
+    channel.positions = [0, 0, 255, 255, 0, 0] * 2
+    isolated = Commands(valves=list(channel.positions))
+    connected = Commands(valves=[255] + list(channel.positions[1:]))
+    channel.commands = [isolated, connected]
+    return channel
+
+
+def reverse_check_valve():
+    """Last dp of -4 bar across the closed discharge valve; the pump opens it."""
+    channel = quiet()
+    channel.k[7] = 1.0
+    channel.dp_lam = 1.0
+    channel.caps[0:3] = [5.0, 200.0, 0.5]
+    channel.qs_pump[0] = 5.0 / 255.0
+    channel.pressures = [14.0, 14.0, 14.0, 2.0, 10.0] + [0.0] * 5
+    channel.volumes = [400.0, 0.0]
+    channel.pattern = 0
+    return hold(channel, pump=[255, 0])
+
+
+def pressurize_from_rest():
+    channel = quiet()
+    channel.positions = [255, 0, 255, 255, 0, 0] * 2
+    return hold(channel, pump=[200, 200], pedal=[100, 100])
+
+
+EDGE_DIRECTED = (
+    ('all pressures equal, open valves', equal_pressures),
+    ('at rest at 0 bar', lambda: hold(quiet())),
+    ('dp exactly dp_lam = 1', lambda: boundary(1.0, 1.0)),
+    ('dp just below dp_lam = 1', lambda: boundary(1.0, NEXT_BELOW_ONE)),
+    ('dp just above dp_lam = 1', lambda: boundary(1.0, NEXT_ABOVE_ONE)),
+    ('dp exactly dp_lam = 0.7', lambda: boundary(DP_LAM_ODD, DP_LAM_ODD)),
+    ('dp just below dp_lam = 0.7', lambda: boundary(DP_LAM_ODD, BELOW_ODD)),
+    ('dp just above dp_lam = 0.7', lambda: boundary(DP_LAM_ODD, ABOVE_ODD)),
+    ('subnormal pressures and dp', subnormal_dp),
+    ('zero openings', lambda: zero_openings(False)),
+    ('openings slewed to zero', lambda: zero_openings(True)),
+    ('NaN pedal scale', nan_parameter),
+    ('signalling NaN flow coefficient', signalling_nan_coefficient),
+    ('infinite PO capacitance', infinite_capacitance),
+    ('zero pivot in step 0, recovers in step 1', singular_then_recovers),
+    ('check valve linearized at reverse dp', reverse_check_valve),
+    ('pressurized from 0 bar by pedal and pump', pressurize_from_rest),
+)
+
+
+def edge_channels():
+    generator = random.Random('edge')
+    channels = [build() for _, build in EDGE_DIRECTED]
+    while len(channels) < 128:
+        channels.append(physical(generator, 2))
+    return channels
+
+
+def _turbulent(channel, c, o):
+    params = channel.params()
+    state = channel.state()
+    node_from, node_to = frontend.ORIFICES[o]
+    position = 1 if o >= frontend.COMMANDED else channel.positions[6 * c + o]
+    _, _, turbulent = frontend.linearize(params[8 * c + o], position, params[frontend.PARAM_DP_LAM],
+                                         state[5 * c + node_from], state[5 * c + node_to],
+                                         o >= frontend.COMMANDED)
+    return turbulent
+
+
+def check_edge(channels, history):
+    names = [name for name, _ in EDGE_DIRECTED]
+
+    def result(name, step=0):
+        return history[step][names.index(name)]
+
+    def expect(condition, text):
+        if not condition:
+            raise AssertionError(f'edge: {text}')
+
+    # laminar at and below the threshold, turbulent above; reverse check valve always laminar
+    for label, turbulent in (('exactly', False), ('just below', False), ('just above', True)):
+        for dp_lam in ('1', '0.7'):
+            index = names.index(f'dp {label} dp_lam = {dp_lam}')
+            channel = channels[index]
+            for c, o in ((0, 2), (0, 4), (1, 6)):
+                expect(_turbulent(channel, c, o) == turbulent, f'channel {index} orifice {o}')
+            expect(not _turbulent(channel, 1, 7), f'channel {index} reverse check valve')
+
+    for name in ('NaN pedal scale', 'signalling NaN flow coefficient', 'infinite PO capacitance'):
+        for step in range(2):
+            expect(result(name, step).error and result(name, step).sticky, f'{name} step {step}')
+
+    first = result('zero pivot in step 0, recovers in step 1', 0)
+    second = result('zero pivot in step 0, recovers in step 1', 1)
+    expect(first.error and first.sticky, 'zero pivot errs in step 0')
+    expect(not second.error and second.sticky, 'zero pivot recovers with the sticky bit')
+
+    reverse = result('check valve linearized at reverse dp')
+    expect(reverse.converged and reverse.passes == 2 and reverse.patterns == [0, 2, 2],
+           f'reverse check valve opens and converges, patterns {reverse.patterns}')
+
+    for step in range(2):
+        rest = result('pressurized from 0 bar by pedal and pump', step)
+        for c in range(2):
+            for n in (0, 1, 2, 4):
+                expect(fp32.to_float(rest.pressures[5 * c + n]) > 0.0, f'pressurized node {n}')
+    return names
+
+
+# FMA AND RECIPROCAL VECTORS
+PATTERNS = [0x7FFFFF, 0x000000, 0x555555, 0x2AAAAA] + [1 << i for i in range(23)]
+SPECIALS = [0x00000000, 0x80000000, 0x00000001, 0x007FFFFF, 0x80000001, 0x807FFFFF,
+            0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00000, 0x7F800001, 0x7FBFFFFF,
+            0x3F800000, 0xBF800000, 0x7F7FFFFF, 0xFF7FFFFF, 0x00800000, 0x80800000,
+            0x40000000, 0x3F000000]
+
+# 31 * 1082401 = 2**25 - 1, so the product is a tie just below 2**-126
+TIE_A = fp32.pack(0, 31, -68)
+TIE_B = fp32.pack(0, 1082401, -83)
+
+
+def fma_vectors():
+    generator = random.Random('fma')
+    vectors = []
+
+    # directed mantissa patterns
+    for index_a, fraction_a in enumerate(PATTERNS):
+        for index_b, fraction_b in enumerate(PATTERNS):
+            sign = ((index_a + index_b) & 1) << 31
+            a = (127 << 23) | fraction_a
+            b = sign | (127 << 23) | fraction_b
+            product = fp32.mul(a, b)
+            addend = (128 << 23) | PATTERNS[(index_a * 7 + index_b) % len(PATTERNS)]
+            vectors += [(a, b, 0, 0), (a, b, addend, 2), (a, b, product, 2), (a, b, product, 1)]
+
+    # specials
+    small = [0x00000000, 0x80000000, 0x00000001, 0x7F800000, 0xFF800000, 0x7FC00000,
+             0x3F800000, 0xC0400000]
+    for a in SPECIALS:
+        for b in SPECIALS:
+            for c in small:
+                vectors.append((a, b, c, generator.randrange(4)))
+
+    # overflow, flush boundary, exact cancellation
+    vectors += [
+        (0x7F7FFFFF, 0x40000000, 0x00000000, 0),
+        (0x7F7FFFFF, 0x3F800000, 0x73000000, 0),
+        (0x7F7FFFFF, 0x3F800000, 0x72800000, 0),
+        (0x7F7FFFFF, 0x3F800000, 0x73000000, 3),
+        (0x3F7FFFFF, 0x00800000, 0x00000000, 0),
+        (0x3F7FFFFE, 0x00800000, 0x00000000, 1),
+        (0x3F7FFFFF, 0x00800001, 0x00000000, 0),
+        (TIE_A, TIE_B, 0x00000000, 0),
+        (TIE_A, TIE_B, 0x00000000, 1),
+        (0x20000000, 0x20000000, 0x00000000, 0),
+        (0x1FFFFFFF, 0x20000000, 0x00000000, 0),
+        (0x20000000, 0x20000000, 0x00800000, 1),
+        (0x40400000, 0x40A00000, 0xC1700000, 0),
+        (0x40400000, 0x40A00000, 0x41700000, 1),
+        (0x40400000, 0x40A00000, 0x41700000, 2),
+        (0x80000000, 0x3F800000, 0x80000000, 0),
+        (0x80000000, 0x3F800000, 0x00000000, 2),
+        (0x00000000, 0x3F800000, 0x00000000, 3),
+        (0x7F800000, 0x00000000, 0x3F800000, 0),
+        (0x7F800000, 0x3F800000, 0x7F800000, 2),
+    ]
+    for _ in range(200):
+        exponent_a = generator.randint(40, 90)
+        exponent_b = 128 - exponent_a + generator.randint(-1, 1)
+        a = (generator.getrandbits(1) << 31) | (exponent_a << 23) | generator.getrandbits(23)
+        b = (generator.getrandbits(1) << 31) | (exponent_b << 23) | generator.getrandbits(23)
+        vectors.append((a, b, 0, generator.randrange(4)))
+
+    # random
+    for index in range(FMA_RANDOM):
+        kind = index % 4
+        if kind == 0:
+            a, b, c = (generator.getrandbits(32) for _ in range(3))
+        else:
+            def operand():
+                return ((generator.getrandbits(1) << 31) | (generator.randint(107, 147) << 23)
+                        | generator.getrandbits(23))
+            a, b, c = operand(), operand(), operand()
+            if kind == 3:
+                c = fp32.mul(a, b) ^ (generator.getrandbits(1) << 31)
+                c = (c & 0xFF800000) | ((c + generator.randint(-3, 3)) & 0x7FFFFF)
+        vectors.append((a, b, c, generator.randrange(4)))
+
+    lines = []
+    for a, b, c, control in vectors:
+        lines += [a, b, c, control, fp32.fma(a, b, c, control & 1, control >> 1)]
+    return lines, len(vectors)
+
+
+def rcp_vectors():
+    generator = random.Random('rcp')
+    inputs = list(SPECIALS)
+    for exponent in range(1, 255):
+        inputs += [exponent << 23, (exponent << 23) | 0x7FFFFF, 0x80000000 | (exponent << 23) | 0x555555]
+    for fraction in PATTERNS:
+        inputs += [(127 << 23) | fraction, (253 << 23) | fraction, (1 << 23) | fraction]
+    inputs += [0x7E800001, 0x7E7FFFFF, 0x7E800000, 0x7EFFFFFF, 0x00FFFFFF]
+    for index in range(RCP_RANDOM):
+        if index % 2:
+            inputs.append(generator.getrandbits(32))
+        else:
+            inputs.append((generator.getrandbits(1) << 31) | (generator.randint(1, 254) << 23)
+                          | generator.getrandbits(23))
+    lines = []
+    for x in inputs:
+        lines += [x, fp32.rcp(x)]
+    return lines, len(inputs)
+
+
+def main():
+    schedule = scheduler.build()
+    figures = scheduler.figures(schedule)
+    if figures['margin'] < 0:
+        print(f'FAIL: pass of {figures["pass_total"]} cycles exceeds {scheduler.PASS_BOUND}')
+        return 1
+    rom = [word.encode() for word in schedule.rom]
+    trials = lane.cross_check(schedule)
+    print(f'ROM of {schedule.length} words matches the op list in {trials} random passes')
+
+    _, history = write_case('workload', workload_channels(), 1, 1, rom)
+    print('workload:')
+    print('\n'.join(summary(history)))
+
+    _, history = write_case('converge', converge_channels(), 0, 2, rom)
+    check_converge(history)
+    print('converge:')
+    print('\n'.join(summary(history)))
+
+    channels = edge_channels()
+    _, history = write_case('edge', channels, 0, 2, rom)
+    names = check_edge(channels, history)
+    print('edge:')
+    print('\n'.join(summary(history)))
+    for index, name in enumerate(names):
+        flags = ' '.join(f'{r.passes}{"c" if r.converged else ""}{"e" if r.error else ""}'
+                         f'{"s" if r.sticky else ""}' for r in (history[0][index], history[1][index]))
+        print(f'  channel {index:3d}  {name:<44s} {flags}')
+
+    lines, count = fma_vectors()
+    write_lines(CASES / 'fma' / 'fma_vectors.hex', lines, 8)
+    lines, rcp_count = rcp_vectors()
+    write_lines(CASES / 'fma' / 'rcp_vectors.hex', lines, 8)
+    print(f'fma: {count} FMA vectors, {rcp_count} reciprocal vectors')
+
+    print('fixed-pass step estimate, ceil(128/N) * (29 + 4 * (LEN + 4)) + 300:')
+    for lanes in range(3, 7):
+        cycles = (math.ceil(128 / lanes) * (scheduler.LOAD_CYCLES + 4 * (schedule.length + 4))
+                  + STEP_START_DRAIN)
+        print(f'  N = {lanes}: {cycles} cycles')
+
+    return sanity.run(rom)
+
+
+if __name__ == '__main__':
+    sys.exit(main())
