@@ -1,0 +1,23 @@
+// Simulation model of the single-port 256x128 SRAM macro.
+module fakeram_256x128 (
+    input  logic         clk,
+    input  logic         ce_in,
+    input  logic         we_in,
+    input  logic [7:0]   addr_in,
+    input  logic [127:0] wd_in,
+    output logic [127:0] rd_out
+);
+
+    logic [127:0] mem [256];
+
+    // A write leaves rd_out as it was.
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+        end
+        if (ce_in && !we_in) begin
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule

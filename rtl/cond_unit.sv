@@ -1,0 +1,751 @@
+// Conductance unit: orifice linearization and node terms of one channel on one FMA pipeline.
+module cond_unit (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         start,        // pulse with the channel's first bank reads
+  input  logic [511:0] st_rd_data,
+  input  logic [511:0] prm_rdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [255:0] cmp_rdata,    // caliper capacitances
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [95:0]  positions,    // new valve positions, from the third cycle
+  input  logic [31:0]  codes,        // command bytes 12 to 15
+  output logic         prm_half,
+  output logic [3:0]   cap_read,
+  output logic [4:0]   buf_rd_pair,
+  input  logic [63:0]  buf_rd_data,
+  output logic         buf_wr_en,    // buffer written at the end of this cycle
+  output logic [5:0]   buf_wr_word,
+  output logic [31:0]  buf_wr_data,
+  output logic         done          // with the last buffer write
+);
+
+  // The schedule repeats every six cycles, one orifice x a round. Orifice x is
+  // orifice {x[3], x[1:0]} of circuit x[2], so the eight whose flow
+  // coefficients are in parameter half 0 come first. In round r:
+  //   phase 0  sub of orifice r                 dp0 at phase 5, then rsqrt
+  //   phase 3  ka of orifice r - 1              forwarded into g
+  //   phase 2  g of orifice r - 2, with rsqrt   forwarded into j, written
+  //   phase 1  j of orifice r - 3, dp0 read     written
+  //   phase 4, 5  node terms and copies from the table below
+  // Slot is the issue cycle of the operation being staged. Operands are staged
+  // one cycle before issue, bank reads two cycles before that.
+  localparam logic signed [7:0] LAST_SLOT = 8'sd109;
+  localparam logic signed [7:0] HALF_SLOT = 8'sd52;    // first read of parameter half 1
+
+  localparam logic [1:0] A_STAGE = 2'd0;
+  localparam logic [1:0] A_RESULT = 2'd1;
+  localparam logic [1:0] A_HALF = 2'd2;
+  localparam logic [1:0] A_BUFFER = 2'd3;
+
+  localparam logic [2:0] B_ONE = 3'd0;
+  localparam logic [2:0] B_INTEGER = 3'd1;
+  localparam logic [2:0] B_ROOT = 3'd2;
+  localparam logic [2:0] B_BUFFER = 3'd3;
+  localparam logic [2:0] B_STAGE = 3'd4;
+
+  localparam logic [1:0] C_ZERO = 2'd0;
+  localparam logic [1:0] C_STAGE = 2'd1;
+  localparam logic [1:0] C_BUFFER = 2'd2;
+
+
+  localparam logic [31:0] ONE = 32'h3F80_0000;
+  localparam logic [31:0] QNAN = 32'h7FC0_0000;
+
+  // Stage A sources: parameter word at 4 bank + offset, state word w at
+  // 16 + w, caliper capacitance of wheel w at 28 + w
+  function automatic logic [4:0] param_word(input logic [1:0] bank, input logic [1:0] offset);
+    return {1'b0, bank, offset};
+  endfunction
+
+  function automatic logic [4:0] state_word(input logic [3:0] word);
+    return {1'b1, word};
+  endfunction
+
+  function automatic logic [4:0] wheel_cap(input logic [1:0] wheel);
+    return {3'b111, wheel};
+  endfunction
+
+  // Pressure word 5c + n
+  function automatic logic [3:0] pressure_word(input logic circuit, input logic [2:0] node);
+    return circuit ? 4'd5 + 4'(node) : 4'(node);
+  endfunction
+
+  function automatic logic [2:0] node_from(input logic [2:0] orifice);
+    case (orifice)
+      3'd0, 3'd1: return 3'd0;
+      3'd2, 3'd3, 3'd7: return 3'd4;
+      3'd4: return 3'd1;
+      3'd5: return 3'd2;
+      default: return 3'd3;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] node_to(input logic [2:0] orifice);
+    case (orifice)
+      3'd0, 3'd6: return 3'd4;
+      3'd1, 3'd4, 3'd5: return 3'd3;
+      3'd2: return 3'd1;
+      3'd3: return 3'd2;
+      default: return 3'd0;
+    endcase
+  endfunction
+
+  // x * 0.5 under the tile's rules: flush below 2^-126
+  function automatic logic [31:0] halve(input logic [31:0] x);
+    if (x[30:23] == 8'hFF) begin
+      return (x[22:0] != '0) ? QNAN : x;
+    end else if (x[30:23] <= 8'd1) begin
+      return {x[31], 31'd0};
+    end
+    return {x[31], x[30:23] - 8'd1, x[22:0]};
+  endfunction
+
+  // add(x, +0): a zero of either sign gives +0
+  function automatic logic [31:0] add_zero(input logic [31:0] x);
+    if (x[30:23] == 8'h00) begin
+      return 32'd0;
+    end else if (x[30:23] == 8'hFF && x[22:0] != '0) begin
+      return QNAN;
+    end
+    return x;
+  endfunction
+
+  // Exact binary32 of a 9-bit signed integer, upper half
+  function automatic logic [15:0] integer_float(input logic [8:0] value);
+    logic [7:0] magnitude;
+    logic [15:0] bits;
+    magnitude = value[8] ? 8'(-value) : value[7:0];
+    bits = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (magnitude[k]) begin
+        bits = {value[8], 8'(127 + k), 7'(magnitude << (7 - k))};
+      end
+    end
+    return bits;
+  endfunction
+
+  logic              busy;
+  logic signed [7:0] slot;
+  logic [4:0]        round;
+  logic [2:0]        phase;
+
+  logic [3:0]  sub_orifice;
+  logic [3:0]  ka_orifice;
+  logic [3:0]  g_orifice;
+  logic [3:0]  j_orifice;
+
+  logic [4:0]  a_source;
+  logic [3:0]  b_word;
+  logic [3:0]  integer_byte;
+  logic [5:0]  read_word;
+  logic [1:0]  a_select;
+  logic [2:0]  b_select;
+  logic [1:0]  c_select;
+  logic        negate_add;
+  logic        write_enable;
+  logic        write_dp0;
+  logic [5:0]  write_word;
+  logic        copy_enable;
+  logic [5:0]  copy_word;
+  logic [3:0]  cap_next;
+
+  logic [31:0] a_sources [32];
+  logic [31:0] a_selected;
+  logic [31:0] b_selected;
+  logic [7:0]  byte_selected;
+  logic [31:0] stage_a;
+  logic [31:0] stage_b;
+  logic [8:0]  stage_integer;
+  logic [7:0]  byte_sources [16];
+
+  logic [1:0]  issue_a;
+  logic [2:0]  issue_b;
+  logic [1:0]  issue_c;
+  logic        issue_negate;
+  logic        issue_read_high;
+  logic        issue_copy;
+  logic [5:0]  issue_copy_word;
+
+  logic [5:0]  wb_enable;
+  logic [5:0]  wb_dp0;
+  logic [5:0]  wb_word [6];
+  logic [5:0]  word;
+
+  logic [31:0] buffer_word;
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic [31:0] operand_c;
+  logic [31:0] result;
+  logic [31:0] halved;
+  logic [31:0] root;
+
+  logic        dp_lam_clk;
+  logic [30:0] dp_lam;
+  logic [15:0] turbulent;
+  logic [15:0] shut;
+  logic [3:0]  x;
+  logic        check;
+  logic        closed;
+  logic        greater;
+  logic        is_nan;
+  logic        now_turbulent;
+  logic        root_start;
+  logic        write_g;
+  logic        write_j;
+  logic        write_fixed;
+  logic [31:0] write_data;
+
+  // SLOT COUNTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+    end else if (slot == LAST_SLOT) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // Slot -2 is round -1, phase 4, two cycles after start.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      slot <= -8'sd2;
+      round <= 5'd31;
+      phase <= 3'd4;
+    end else if (busy) begin
+      slot <= slot + 8'sd1;
+      if (phase == 3'd5) begin
+        phase <= 3'd0;
+        round <= round + 5'd1;
+      end else begin
+        phase <= phase + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prm_half <= 1'b0;
+    end else begin
+      prm_half <= busy && slot >= HALF_SLOT - 8'sd1;
+    end
+  end
+
+  // STAGING DECODE
+  assign sub_orifice = round[3:0];
+  assign ka_orifice = 4'(round - 5'd1);
+  assign g_orifice = 4'(round - 5'd2);
+  assign j_orifice = 4'(round - 5'd3);
+
+  always_comb begin
+    a_source = '0;
+    b_word = '0;
+    integer_byte = '0;
+    read_word = '0;
+    a_select = A_STAGE;
+    b_select = B_ONE;
+    c_select = C_ZERO;
+    negate_add = 1'b1;
+    write_enable = 1'b0;
+    write_dp0 = 1'b0;
+    write_word = '0;
+    copy_enable = 1'b0;
+    copy_word = '0;
+
+    // ORIFICES
+    if (busy) begin
+      case (phase)
+        3'd0: begin
+          if (round < 5'd16) begin
+            a_source = state_word(pressure_word(sub_orifice[2], node_from({sub_orifice[3], sub_orifice[1:0]})));
+            b_word = pressure_word(sub_orifice[2], node_to({sub_orifice[3], sub_orifice[1:0]}));
+            c_select = C_STAGE;
+            write_enable = 1'b1;
+            write_dp0 = 1'b1;
+            write_word = {2'b01, sub_orifice[2], sub_orifice[3], sub_orifice[1:0]};
+          end
+        end
+        3'd1: begin
+          if (round >= 5'd3 && round < 5'd19) begin
+            read_word = {2'b01, j_orifice[2], j_orifice[3], j_orifice[1:0]};
+            a_select = A_HALF;
+            b_select = B_BUFFER;
+            write_enable = 1'b1;
+            write_word = {2'b01, j_orifice[2], j_orifice[3], j_orifice[1:0]};
+          end
+        end
+        3'd2: begin
+          if (round >= 5'd2 && round < 5'd18) begin
+            a_source = param_word({1'b0, g_orifice[2]}, g_orifice[1:0]);
+            a_select = (g_orifice[3] && g_orifice[1]) ? A_STAGE : A_RESULT;
+            b_select = B_ROOT;
+            write_enable = 1'b1;
+            write_word = {2'b00, g_orifice[2], g_orifice[3], g_orifice[1:0]};
+          end
+        end
+        3'd3: begin
+          if (round >= 5'd1 && round < 5'd17 && !(ka_orifice[3] && ka_orifice[1])) begin
+            a_source = param_word({1'b0, ka_orifice[2]}, ka_orifice[1:0]);
+            integer_byte = (ka_orifice[2] ? 4'd6 : 4'd0) + {1'b0, ka_orifice[3], ka_orifice[1:0]};
+            b_select = B_INTEGER;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // NODE TERMS
+    // q_mc and q_pump go first into binit words, where the adds read them.
+    case (slot)
+      -8'sd1: begin
+        a_source = param_word(2'd3, 2'd0);
+        integer_byte = 4'd15;
+        b_select = B_INTEGER;
+        write_enable = 1'b1;
+        write_word = 6'd47;
+      end
+      8'sd4: begin
+        a_source = param_word(2'd3, 2'd3);
+        integer_byte = 4'd14;
+        b_select = B_INTEGER;
+        write_enable = 1'b1;
+        write_word = 6'd42;
+      end
+      8'sd5: begin
+        a_source = param_word(2'd3, 2'd1);
+        integer_byte = 4'd12;
+        b_select = B_INTEGER;
+        write_enable = 1'b1;
+        write_word = 6'd45;
+      end
+      8'sd10: begin
+        a_source = param_word(2'd3, 2'd2);
+        integer_byte = 4'd13;
+        b_select = B_INTEGER;
+        write_enable = 1'b1;
+        write_word = 6'd50;
+      end
+      8'sd11: begin
+        a_source = param_word(2'd2, 2'd1);
+        b_word = 4'd0;
+        b_select = B_STAGE;
+      end
+      8'sd16: begin
+        read_word = 6'd42;
+        a_select = A_RESULT;
+        c_select = C_BUFFER;
+        negate_add = 1'b0;
+        write_enable = 1'b1;
+        write_word = 6'd42;
+      end
+      8'sd17: begin
+        a_source = param_word(2'd2, 2'd3);
+        b_word = 4'd4;
+        b_select = B_STAGE;
+      end
+      8'sd22: begin
+        read_word = 6'd45;
+        a_select = A_RESULT;
+        c_select = C_BUFFER;
+        negate_add = 1'b0;
+        write_enable = 1'b1;
+        write_word = 6'd46;
+      end
+      8'sd23: begin
+        a_source = param_word(2'd2, 2'd2);
+        b_word = 4'd3;
+        b_select = B_STAGE;
+      end
+      8'sd28: begin
+        read_word = 6'd45;
+        a_select = A_RESULT;
+        c_select = C_BUFFER;
+        write_enable = 1'b1;
+        write_word = 6'd45;
+      end
+      8'sd34: begin
+        a_source = wheel_cap(2'd0);
+        b_word = 4'd1;
+        b_select = B_STAGE;
+        write_enable = 1'b1;
+        write_word = 6'd43;
+      end
+      8'sd35: begin
+        a_source = wheel_cap(2'd1);
+        b_word = 4'd2;
+        b_select = B_STAGE;
+        write_enable = 1'b1;
+        write_word = 6'd44;
+      end
+      8'sd40: begin
+        a_source = wheel_cap(2'd2);
+        b_word = 4'd6;
+        b_select = B_STAGE;
+        write_enable = 1'b1;
+        write_word = 6'd48;
+      end
+      8'sd41: begin
+        a_source = wheel_cap(2'd3);
+        b_word = 4'd7;
+        b_select = B_STAGE;
+        write_enable = 1'b1;
+        write_word = 6'd49;
+      end
+      8'sd59: begin
+        a_source = param_word(2'd2, 2'd0);
+        b_word = 4'd5;
+        b_select = B_STAGE;
+      end
+      8'sd64: begin
+        read_word = 6'd47;
+        a_select = A_RESULT;
+        c_select = C_BUFFER;
+        negate_add = 1'b0;
+        write_enable = 1'b1;
+        write_word = 6'd47;
+      end
+      8'sd65: begin
+        a_source = param_word(2'd2, 2'd2);
+        b_word = 4'd9;
+        b_select = B_STAGE;
+      end
+      8'sd70: begin
+        read_word = 6'd50;
+        a_select = A_RESULT;
+        c_select = C_BUFFER;
+        negate_add = 1'b0;
+        write_enable = 1'b1;
+        write_word = 6'd51;
+      end
+      8'sd71: begin
+        a_source = param_word(2'd2, 2'd1);
+        b_word = 4'd8;
+        b_select = B_STAGE;
+      end
+      8'sd76: begin
+        read_word = 6'd50;
+        a_select = A_RESULT;
+        c_select = C_BUFFER;
+        write_enable = 1'b1;
+        write_word = 6'd50;
+      end
+      default: begin
+      end
+    endcase
+
+    // COPIES
+    // Stage A carries the word in a cycle whose operation does not use it and
+    // whose write slot is free.
+    case (slot)
+      8'sd2:  copy_enable = 1'b1;
+      8'sd8:  copy_enable = 1'b1;
+      8'sd14: copy_enable = 1'b1;
+      8'sd16: copy_enable = 1'b1;
+      8'sd20: copy_enable = 1'b1;
+      8'sd22: copy_enable = 1'b1;
+      8'sd26: copy_enable = 1'b1;
+      8'sd28: copy_enable = 1'b1;
+      8'sd32: copy_enable = 1'b1;
+      8'sd38: copy_enable = 1'b1;
+      8'sd44: copy_enable = 1'b1;
+      8'sd50: copy_enable = 1'b1;
+      8'sd56: copy_enable = 1'b1;
+      8'sd62: copy_enable = 1'b1;
+      8'sd64: copy_enable = 1'b1;
+      8'sd68: copy_enable = 1'b1;
+      default: copy_enable = 1'b0;
+    endcase
+
+    case (slot)
+      8'sd2: begin
+        a_source = param_word(2'd2, 2'd1);
+        copy_word = 6'd32;
+      end
+      8'sd8: begin
+        a_source = param_word(2'd2, 2'd2);
+        copy_word = 6'd35;
+      end
+      8'sd14: begin
+        a_source = param_word(2'd2, 2'd3);
+        copy_word = 6'd36;
+      end
+      8'sd16: begin
+        a_source = param_word(2'd3, 2'd0);
+        copy_word = 6'd57;
+      end
+      8'sd20: begin
+        a_source = state_word(4'd3);
+        copy_word = 6'd52;
+      end
+      8'sd22: begin
+        a_source = state_word(4'd8);
+        copy_word = 6'd53;
+      end
+      8'sd26: begin
+        a_source = state_word(4'd10);
+        copy_word = 6'd54;
+      end
+      8'sd28: begin
+        a_source = state_word(4'd11);
+        copy_word = 6'd55;
+      end
+      8'sd32: begin
+        a_source = wheel_cap(2'd0);
+        copy_word = 6'd33;
+      end
+      8'sd38: begin
+        a_source = wheel_cap(2'd1);
+        copy_word = 6'd34;
+      end
+      8'sd44: begin
+        a_source = wheel_cap(2'd2);
+        copy_word = 6'd38;
+      end
+      8'sd50: begin
+        a_source = wheel_cap(2'd3);
+        copy_word = 6'd39;
+      end
+      8'sd56: begin
+        a_source = param_word(2'd2, 2'd0);
+        copy_word = 6'd37;
+      end
+      8'sd62: begin
+        a_source = param_word(2'd2, 2'd1);
+        copy_word = 6'd40;
+      end
+      8'sd64: begin
+        a_source = param_word(2'd2, 2'd2);
+        copy_word = 6'd41;
+      end
+      8'sd68: begin
+        a_source = param_word(2'd2, 2'd3);
+        copy_word = 6'd56;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Compliance reads for the staging three slots ahead
+  always_comb begin
+    case (slot)
+      8'sd29, 8'sd31: cap_next = 4'b0001;
+      8'sd32, 8'sd35: cap_next = 4'b0010;
+      8'sd37, 8'sd41: cap_next = 4'b0100;
+      8'sd38, 8'sd47: cap_next = 4'b1000;
+      default: cap_next = 4'b0000;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_read <= '0;
+    end else begin
+      cap_read <= busy ? cap_next : 4'b0000;
+    end
+  end
+
+  // OPERAND STAGING
+  for (genvar s = 0; s < 16; s++) begin : g_param_source
+    assign a_sources[s] = prm_rdata[128 * (s / 4) + 32 * (s % 4) +: 32];
+  end
+
+  for (genvar s = 0; s < 12; s++) begin : g_state_source
+    assign a_sources[16 + s] = st_rd_data[32 * s +: 32];
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_cap_source
+    assign a_sources[28 + s] = cmp_rdata[64 * s + 32 +: 32];
+  end
+
+  for (genvar s = 0; s < 12; s++) begin : g_position_byte
+    assign byte_sources[s] = positions[8 * s +: 8];
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_code_byte
+    assign byte_sources[12 + s] = codes[8 * s +: 8];
+  end
+
+  assign buf_rd_pair = read_word[5:1];
+
+  // Wide selects are AND-OR trees of decoded selects, which map to far fewer
+  // cells than mux trees.
+  always_comb begin
+    a_selected = '0;
+    for (int s = 0; s < 32; s++) begin
+      a_selected |= {32{a_source == 5'(s)}} & a_sources[s];
+    end
+    b_selected = '0;
+    for (int s = 0; s < 10; s++) begin
+      b_selected |= {32{b_word == 4'(s)}} & st_rd_data[32 * s +: 32];
+    end
+    byte_selected = '0;
+    for (int s = 0; s < 16; s++) begin
+      byte_selected |= {8{integer_byte == 4'(s)}} & byte_sources[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_a <= a_selected;
+    stage_b <= b_selected;
+    stage_integer <= {integer_byte[3:1] == 3'b111 && byte_selected[7], byte_selected};
+    issue_a <= a_select;
+    issue_b <= b_select;
+    issue_c <= c_select;
+    issue_negate <= negate_add;
+    issue_read_high <= read_word[0];
+    issue_copy_word <= copy_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_copy <= 1'b0;
+      wb_enable <= '0;
+    end else begin
+      issue_copy <= busy && copy_enable;
+      wb_enable <= {wb_enable[4:0], busy && write_enable};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_dp0 <= {wb_dp0[4:0], write_dp0};
+    wb_word[0] <= write_word;
+    for (int k = 1; k < 6; k++) begin
+      wb_word[k] <= wb_word[k-1];
+    end
+  end
+
+  // ISSUE
+  assign buffer_word = issue_read_high ? buf_rd_data[63:32] : buf_rd_data[31:0];
+  assign halved = halve(result);
+
+  always_comb begin
+    case (issue_a)
+      A_RESULT: operand_a = result;
+      A_HALF:   operand_a = halved;
+      A_BUFFER: operand_a = buffer_word;
+      default:  operand_a = stage_a;
+    endcase
+    case (issue_b)
+      B_INTEGER: operand_b = {integer_float(stage_integer), 16'h0000};
+      B_ROOT:    operand_b = root;
+      B_BUFFER:  operand_b = buffer_word;
+      B_STAGE:   operand_b = stage_b;
+      default:   operand_b = ONE;
+    endcase
+    case (issue_c)
+      C_STAGE:  operand_c = stage_b;
+      C_BUFFER: operand_c = buffer_word;
+      default:  operand_c = 32'h0000_0000;
+    endcase
+  end
+
+  fma_pipe u_fma (
+    .clk      (clk),
+    .a        (operand_a),
+    .b        (operand_b),
+    .c        (operand_c),
+    .neg_prod (1'b0),
+    .neg_add  (issue_negate),
+    .result   (result)
+  );
+
+  // LAMINAR THRESHOLD
+  clk_gate u_dp_lam_gate (
+    .clk     (clk),
+    .en      (busy && slot == 8'sd0),
+    .test_en (scan_en),
+    .gclk    (dp_lam_clk)
+  );
+
+  always_ff @(posedge dp_lam_clk) begin
+    dp_lam <= prm_rdata[286:256];
+  end
+
+  // TURBULENCE AND ROOT
+  // Orifice x of the result in write-back: closed valves take g = j = +0 by
+  // selection, check valves are turbulent only forward.
+  for (genvar s = 0; s < 16; s++) begin : g_shut
+    if (s >= 8 && s % 4 >= 2) begin : g_check
+      assign shut[s] = 1'b0;
+    end else begin : g_commanded
+      assign shut[s] = positions[8 * (6 * ((s / 4) % 2) + 4 * (s / 8) + s % 4) +: 8] == 8'd0;
+    end
+  end
+
+  // The word of a g, dp0 or j write names its orifice.
+  assign word = wb_word[5];
+  assign x = {word[2], word[3], word[1:0]};
+  assign check = x[3] && x[1];
+  assign closed = shut[x];
+  magnitude_compare #(.WIDTH(31)) u_threshold (
+    .x       (result[30:0]),
+    .y       (dp_lam),
+    .greater (greater)
+  );
+
+  assign is_nan = result[30:23] == 8'hFF && result[22:0] != '0;
+
+  always_comb begin
+    if (check) begin
+      now_turbulent = is_nan || (!result[31] && greater);
+    end else begin
+      now_turbulent = !closed && (is_nan || greater);
+    end
+  end
+
+  assign root_start = wb_enable[5] && wb_dp0[5];
+
+  always_ff @(posedge clk) begin
+    if (root_start) begin
+      turbulent[x] <= now_turbulent;
+    end
+  end
+
+  rsqrt_unit u_rsqrt (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (root_start),
+    .in_value  (now_turbulent ? result[30:0] : dp_lam),
+    .out_value (root)
+  );
+
+  // WRITE-BACK
+  // Words 0 to 15 take g, 16 to 31 dp0 and then j; the caliper binit words
+  // take add(m, +0).
+  assign write_g = word[5:4] == 2'b00;
+  assign write_j = word[5:4] == 2'b01 && !wb_dp0[5];
+  assign write_fixed = word == 6'd43 || word == 6'd44 || word == 6'd48 || word == 6'd49;
+
+  always_comb begin
+    if (write_g) begin
+      if (closed) begin
+        write_data = 32'h0000_0000;
+      end else if (turbulent[x]) begin
+        write_data = halved;
+      end else begin
+        write_data = result;
+      end
+    end else if (write_j) begin
+      write_data = turbulent[x] ? result : 32'h0000_0000;
+    end else if (write_fixed) begin
+      write_data = add_zero(result);
+    end else begin
+      write_data = result;
+    end
+  end
+
+  assign buf_wr_en = wb_enable[5] || issue_copy;
+  assign buf_wr_word = issue_copy ? issue_copy_word : word;
+  assign buf_wr_data = issue_copy ? stage_a : write_data;
+
+  // The last write is j of orifice 7 of circuit 1.
+  assign done = wb_enable[5] && write_j && word == 6'd31;
+
+  one_writer : assert property (@(posedge clk) disable iff (!rst_n) !(wb_enable[5] && issue_copy));
+
+endmodule
