@@ -20,7 +20,7 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized inside. Hold
-``rst_n`` low for at least 8 ``clk`` cycles and ``ctl_rst_n`` for at least 8
+``rst_n`` low for at least 12 ``clk`` cycles and ``ctl_rst_n`` for at least 8
 ``ctl_clk`` cycles, with the clocks running. Either may be asserted alone.
 
 Power

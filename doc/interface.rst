@@ -177,11 +177,16 @@ accepted and free again when the step that used it has finished, so
 ``cmd_ready`` is low while both are full. Steps are numbered from 0 after
 reset.
 
-Framing: a beat with ``cmd_last`` before beat 127, or beat 127 without it,
-discards the partial buffer, raises the framing error flag, and makes the
-ingress drop beats until one with ``cmd_last`` has been accepted (and
-dropped). The next beat then starts a new buffer. After a core reset the
-ingress drops beats in the same way until a ``cmd_last`` has passed.
+Framing: a beat with ``cmd_last`` before beat 127 discards the partial
+buffer and raises the framing error flag, and the next beat starts a new
+buffer. Beat 127 without ``cmd_last`` does the same, and the ingress then
+drops beats up to and including the next one with ``cmd_last``. After a core
+reset the ingress drops beats in the same way, and a beat transferred at the
+clock edge where the reset takes effect is dropped with the partial buffer.
+
+``cmd_ready`` comes from a register, so one beat beyond the 128th can be
+accepted while the other buffer is still full. It is held at the pins, not
+lost, until a buffer is free.
 
 Pressure stream
 ---------------
@@ -298,8 +303,9 @@ Register map
      - RW
      - half h of segment word a of wheel w at 0x8000 + 2048 w + 8 a + 4 h
 
-Control and status registers are in the core domain, so they read SLVERR
-while the core is in reset.
+Writes to the read-only registers get SLVERR and change nothing. Control and
+status registers are in the core domain, so they read SLVERR while the core is
+in reset.
 
 Bank access rules
 ~~~~~~~~~~~~~~~~~
@@ -339,6 +345,11 @@ Resets at the ports
 While the core reset is in effect, ``cmd_ready`` and ``prs_valid`` are low,
 and the control side answers core accesses with SLVERR, including one that
 was outstanding when the reset came. While the control reset is in effect,
-every AXI4-Lite ready and valid is low and the solver runs on. Each reset
-must be held for 8 cycles of its clock. The first access after a reset may
-come in the first cycle after it ends.
+every AXI4-Lite ready and valid is low and the solver runs on. ``rst_n`` must
+be held low for 12 ``clk`` cycles and ``ctl_rst_n`` for 8 ``ctl_clk`` cycles.
+The first access after a reset may come in the first cycle after it ends.
+
+A write answered with SLVERR because the core reset came while it was
+outstanding may or may not have taken effect, since the core can have
+executed it before the reset cut its response. The host must write it again.
+A write refused for any other reason changes nothing.

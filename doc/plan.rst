@@ -531,10 +531,14 @@ request.
        solver runs on. The core side drops any response to a request from
        before the reset.
 
-Minimum lengths: ``rst_n`` must be low for 8 ``clk`` cycles and ``ctl_rst_n``
-for 8 ``ctl_clk`` cycles. Eight cycles cover the two synchronizer stages, the
-clearing cycle, and the other domain's two stages plus one cycle of clear at
-its slower clock. No bank access needs to finish under reset, because an
+Minimum lengths: ``rst_n`` must be low for 12 ``clk`` cycles and
+``ctl_rst_n`` for 8 ``ctl_clk`` cycles. A core reset alone must outlast the
+control side's clearing of its request toggle: that takes up to three
+``ctl_clk`` cycles (two synchronizer stages, one late resolution) and one
+clearing cycle, 8 ``clk`` cycles, and the core's own request synchronizer
+needs two more ``clk`` cycles to flush the cleared toggle. Twelve leaves two
+cycles of margin. A control reset alone lasts 16 ``clk`` cycles, which covers
+the core side's two stages with room to spare. No bank access needs to finish under reset, because an
 interrupted bank access is discarded and the bank contents are undefined only
 for a write that was cut, which a reset does not do (writes are single-cycle).
 

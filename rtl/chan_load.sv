@@ -98,7 +98,8 @@ module chan_load (
   // BANK READS
   // State and parameter banks are read in every cycle of the computation, so
   // the data stay valid and no host write can split a bank word in between.
-  // The first parameter read takes half 1 for word 29 and the first pedal scale.
+  // The first parameter read takes half 1, for word 29 and the pedal scale of
+  // circuit 1.
   assign st_rd_en = chan_start || computing;
   assign st_rd_addr = nb_channel;
   assign prm_en = chan_start || computing;
@@ -147,6 +148,10 @@ module chan_load (
     logic [9:0] target;
     logic       below;
     logic       above;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       low_equal;
+    logic       high_equal;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign low = 10'd256 + 10'(previous[8*b +: 8]) - 10'(slew);
     assign high = 10'd256 + 10'(previous[8*b +: 8]) + 10'(slew);
@@ -155,24 +160,18 @@ module chan_load (
     magnitude_compare #(.WIDTH(10)) u_below (
       .x       (low),
       .y       (target),
-      .greater (below)
+      .greater (below),
+      .equal   (low_equal)
     );
 
     magnitude_compare #(.WIDTH(10)) u_above (
       .x       (target),
       .y       (high),
-      .greater (above)
+      .greater (above),
+      .equal   (high_equal)
     );
 
-    always_comb begin
-      if (below) begin
-        chunk[8*b +: 8] = low[7:0];
-      end else if (above) begin
-        chunk[8*b +: 8] = high[7:0];
-      end else begin
-        chunk[8*b +: 8] = target[7:0];
-      end
-    end
+    assign chunk[8*b +: 8] = below ? low[7:0] : (above ? high[7:0] : target[7:0]);
   end
 
   clk_gate u_position_gate (

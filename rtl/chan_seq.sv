@@ -65,13 +65,13 @@ module chan_seq #(
     ENDED
   } lane_state_t;
 
-  // Per-lane channel context. misc holds state word 15 bits 8:0, as loaded
-  // and, once the channel has ended, as it is to be stored.
+  // Per-lane channel context. flags holds bits 8:0 of state word 15, as loaded
+  // and, once the channel has ended, as they are to be stored.
   lane_state_t state [NUM_LANES];
   logic [6:0]  channel [NUM_LANES];
   logic [2:0]  passes [NUM_LANES];
   logic [3:0]  pattern [NUM_LANES];
-  logic [8:0]  misc [NUM_LANES];
+  logic [8:0]  flags [NUM_LANES];
   logic [95:0] pos [NUM_LANES];
   logic        converged [NUM_LANES];
   logic        failed [NUM_LANES];
@@ -330,7 +330,7 @@ module chan_seq #(
   always_ff @(posedge clk) begin
     for (int l = 0; l < NUM_LANES; l++) begin
       if (nb_take && load_lane == 3'(l)) begin
-        misc[l] <= nb_misc[8:0];
+        flags[l] <= nb_misc[8:0];
         pattern[l] <= nb_misc[3:0];
       end
       if (state[l] == READY) begin
@@ -341,9 +341,9 @@ module chan_seq #(
           pattern[l] <= eval_next;
           passes[l] <= passes[l] + 3'd1;
         end else if (eval_err) begin
-          misc[l][4] <= 1'b1;
+          flags[l][4] <= 1'b1;
         end else begin
-          misc[l] <= {passes[l], !eval_converged, misc[l][4], eval_next};
+          flags[l] <= {passes[l], !eval_converged, flags[l][4], eval_next};
         end
         converged[l] <= eval_converged && !eval_err;
         failed[l] <= eval_err;
@@ -358,7 +358,7 @@ module chan_seq #(
   // STORE HANDOFF
   // The store writes the state record about 14 cycles after it takes a lane,
   // long before the 29-cycle load of that lane's next channel replaces pos
-  // and misc, so both are read here in place.
+  // and flags, so both are read here in place.
   always_comb begin
     end_valid = 1'b0;
     end_lane = '0;
@@ -384,11 +384,11 @@ module chan_seq #(
         end_passes = passes[l];
         end_converged = converged[l];
         end_error = failed[l];
-        end_sticky = misc[l][4];
+        end_sticky = flags[l][4];
       end
       if (store_lane == 3'(l)) begin
         store_pos = pos[l];
-        store_state = {23'd0, misc[l]};
+        store_state = {23'd0, flags[l]};
       end
     end
   end
@@ -396,6 +396,7 @@ module chan_seq #(
   assign end_last = ended_count == 7'd127;
 
   // CONTEXT HAZARD
-  context_kept : assert property (@(posedge clk) disable iff (!rst_n) !(nb_take && store_hold && store_lane == load_lane));
+  context_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    !(nb_take && store_hold && store_lane == load_lane));
 
 endmodule

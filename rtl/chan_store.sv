@@ -46,9 +46,9 @@ module chan_store #(
     BEAT0,
     BEAT1,
     BEAT2
-  } store_state_t;
+  } phase_t;
 
-  store_state_t phase;
+  phase_t       phase;
   logic [3:0]   count;
   logic [31:0]  result [RESULTS];
   logic [31:0]  read_word;

@@ -102,4 +102,6 @@ module compl_unit (
     assign cmp_addr[8*w +: 8] = {curves[4*w +: 4], cap_read[w] ? segment[w] : probe[w]};
   end
 
+  found : assert property (@(posedge clk) disable iff (!rst_n) cap_read == '0 || (lead == '0 && search == '0));
+
 endmodule

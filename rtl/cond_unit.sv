@@ -9,7 +9,7 @@ module cond_unit (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0] cmp_rdata,    // caliper capacitances
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [95:0]  positions,    // new valve positions, from the third cycle
+  input  logic [95:0]  positions,    // new valve positions, from the sixth cycle after start
   input  logic [31:0]  codes,        // command bytes 12 to 15
   output logic         prm_half,
   output logic [3:0]   cap_read,
@@ -21,23 +21,23 @@ module cond_unit (
   output logic         done          // with the last buffer write
 );
 
-  // The schedule repeats every six cycles, one orifice x a round. Orifice x is
-  // orifice {x[3], x[1:0]} of circuit x[2], so the eight whose flow
-  // coefficients are in parameter half 0 come first. In round r:
-  //   phase 0  sub of orifice r                 dp0 at phase 5, then rsqrt
-  //   phase 3  ka of orifice r - 1              forwarded into g
-  //   phase 2  g of orifice r - 2, with rsqrt   forwarded into j, written
-  //   phase 1  j of orifice r - 3, dp0 read     written
-  //   phase 4, 5  node terms and copies from the table below
-  // Slot is the issue cycle of the operation being staged. Operands are staged
-  // one cycle before issue, bank reads two cycles before that.
+  // The schedule repeats every six cycles with one orifice x a round, and
+  // results are forwarded from the FMA exactly five cycles after issue.
+  // Orifice x is orifice {x[3], x[1:0]} of circuit x[2], so that the flow
+  // coefficients of parameter half 0 are used first. In round r:
+  //   phase 0     sub of orifice r, dp0 to the j word and rsqrt
+  //   phase 3     ka of orifice r - 1, into g
+  //   phase 2     g of orifice r - 2, written and into j
+  //   phase 1     j of orifice r - 3, with dp0 read back
+  //   phase 4, 5  node terms from the table
+  // Slot is the issue cycle of the operation being staged; its operands are
+  // staged one cycle ahead, from bank reads two cycles before that.
   localparam logic signed [7:0] LAST_SLOT = 8'sd109;
   localparam logic signed [7:0] HALF_SLOT = 8'sd52;    // first read of parameter half 1
 
   localparam logic [1:0] A_STAGE = 2'd0;
   localparam logic [1:0] A_RESULT = 2'd1;
   localparam logic [1:0] A_HALF = 2'd2;
-  localparam logic [1:0] A_BUFFER = 2'd3;
 
   localparam logic [2:0] B_ONE = 3'd0;
   localparam logic [2:0] B_INTEGER = 3'd1;
@@ -48,7 +48,6 @@ module cond_unit (
   localparam logic [1:0] C_ZERO = 2'd0;
   localparam logic [1:0] C_STAGE = 2'd1;
   localparam logic [1:0] C_BUFFER = 2'd2;
-
 
   localparam logic [31:0] ONE = 32'h3F80_0000;
   localparam logic [31:0] QNAN = 32'h7FC0_0000;
@@ -168,12 +167,12 @@ module cond_unit (
   logic        issue_copy;
   logic [5:0]  issue_copy_word;
 
-  logic [5:0]  wb_enable;
-  logic [5:0]  wb_dp0;
-  logic [5:0]  wb_word [6];
+  logic [5:0]  pipe_write;
+  logic [5:0]  pipe_dp0;
+  logic [5:0]  pipe_word [6];
   logic [5:0]  word;
 
-  logic [31:0] buffer_word;
+  logic [31:0] buffer_operand;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] operand_c;
@@ -189,6 +188,9 @@ module cond_unit (
   logic        check;
   logic        closed;
   logic        greater;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        threshold_equal;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        is_nan;
   logic        now_turbulent;
   logic        root_start;
@@ -208,7 +210,7 @@ module cond_unit (
     end
   end
 
-  // Slot -2 is round -1, phase 4, two cycles after start.
+  // In the cycle after start, slot -2 is round -1, phase 4.
   always_ff @(posedge clk) begin
     if (start) begin
       slot <= -8'sd2;
@@ -603,42 +605,41 @@ module cond_unit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_copy <= 1'b0;
-      wb_enable <= '0;
+      pipe_write <= '0;
     end else begin
       issue_copy <= busy && copy_enable;
-      wb_enable <= {wb_enable[4:0], busy && write_enable};
+      pipe_write <= {pipe_write[4:0], busy && write_enable};
     end
   end
 
   always_ff @(posedge clk) begin
-    wb_dp0 <= {wb_dp0[4:0], write_dp0};
-    wb_word[0] <= write_word;
+    pipe_dp0 <= {pipe_dp0[4:0], write_dp0};
+    pipe_word[0] <= write_word;
     for (int k = 1; k < 6; k++) begin
-      wb_word[k] <= wb_word[k-1];
+      pipe_word[k] <= pipe_word[k-1];
     end
   end
 
   // ISSUE
-  assign buffer_word = issue_read_high ? buf_rd_data[63:32] : buf_rd_data[31:0];
+  assign buffer_operand = issue_read_high ? buf_rd_data[63:32] : buf_rd_data[31:0];
   assign halved = halve(result);
 
   always_comb begin
     case (issue_a)
       A_RESULT: operand_a = result;
       A_HALF:   operand_a = halved;
-      A_BUFFER: operand_a = buffer_word;
       default:  operand_a = stage_a;
     endcase
     case (issue_b)
       B_INTEGER: operand_b = {integer_float(stage_integer), 16'h0000};
       B_ROOT:    operand_b = root;
-      B_BUFFER:  operand_b = buffer_word;
+      B_BUFFER:  operand_b = buffer_operand;
       B_STAGE:   operand_b = stage_b;
       default:   operand_b = ONE;
     endcase
     case (issue_c)
       C_STAGE:  operand_c = stage_b;
-      C_BUFFER: operand_c = buffer_word;
+      C_BUFFER: operand_c = buffer_operand;
       default:  operand_c = 32'h0000_0000;
     endcase
   end
@@ -677,14 +678,16 @@ module cond_unit (
   end
 
   // The word of a g, dp0 or j write names its orifice.
-  assign word = wb_word[5];
+  assign word = pipe_word[5];
   assign x = {word[2], word[3], word[1:0]};
   assign check = x[3] && x[1];
   assign closed = shut[x];
+
   magnitude_compare #(.WIDTH(31)) u_threshold (
     .x       (result[30:0]),
     .y       (dp_lam),
-    .greater (greater)
+    .greater (greater),
+    .equal   (threshold_equal)
   );
 
   assign is_nan = result[30:23] == 8'hFF && result[22:0] != '0;
@@ -697,7 +700,7 @@ module cond_unit (
     end
   end
 
-  assign root_start = wb_enable[5] && wb_dp0[5];
+  assign root_start = pipe_write[5] && pipe_dp0[5];
 
   always_ff @(posedge clk) begin
     if (root_start) begin
@@ -718,7 +721,7 @@ module cond_unit (
   // Words 0 to 15 take g, 16 to 31 dp0 and then j; the caliper binit words
   // take add(m, +0).
   assign write_g = word[5:4] == 2'b00;
-  assign write_j = word[5:4] == 2'b01 && !wb_dp0[5];
+  assign write_j = word[5:4] == 2'b01 && !pipe_dp0[5];
   assign write_fixed = word == 6'd43 || word == 6'd44 || word == 6'd48 || word == 6'd49;
 
   always_comb begin
@@ -739,13 +742,13 @@ module cond_unit (
     end
   end
 
-  assign buf_wr_en = wb_enable[5] || issue_copy;
+  assign buf_wr_en = pipe_write[5] || issue_copy;
   assign buf_wr_word = issue_copy ? issue_copy_word : word;
   assign buf_wr_data = issue_copy ? stage_a : write_data;
 
   // The last write is j of orifice 7 of circuit 1.
-  assign done = wb_enable[5] && write_j && word == 6'd31;
+  assign done = pipe_write[5] && write_j && word == 6'd31;
 
-  one_writer : assert property (@(posedge clk) disable iff (!rst_n) !(wb_enable[5] && issue_copy));
+  one_writer : assert property (@(posedge clk) disable iff (!rst_n) !(pipe_write[5] && issue_copy));
 
 endmodule

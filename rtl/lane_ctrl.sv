@@ -11,9 +11,9 @@ module lane_ctrl (
   input  logic [6:0]  rd_addr,
   output logic [7:0]  rom_addr,
   input  logic [46:0] rom_word,
-  output logic [6:0]  src_a,
-  output logic [6:0]  src_b,
-  output logic [6:0]  src_c,
+  output logic [22:0] select_a,
+  output logic [22:0] select_b,
+  output logic [22:0] select_c,
   output logic        neg_prod,
   output logic        neg_add,
   input  logic [31:0] fma_result,
@@ -26,68 +26,91 @@ module lane_ctrl (
 
   localparam int DEPTH = 5;
 
-  logic [7:0] pc;
-  logic       active;
-  logic       issue_next;
-  logic       gate_closed;
+  logic [7:0]  pc;
+  logic [46:0] rom_data;
+  logic        armed;
+  logic        active;
+  logic        issue_next;
+  logic        gate_closed;
 
-  logic       word_last;
-  logic       word_fma;
-  logic [6:0] word_dst;
-  logic       word_rcp;
-  logic [6:0] word_rcp_dst;
-  logic [3:0] word_cap;
+  logic        word_last;
+  logic        word_fma;
+  logic [6:0]  word_dst;
+  logic        word_rcp;
+  logic [6:0]  word_rcp_dst;
+  logic [3:0]  word_cap;
 
-  logic       pipe_valid [DEPTH];
-  logic [6:0] pipe_dst [DEPTH];
-  logic       pipe_rcp [DEPTH];
-  logic [3:0] pipe_cap [DEPTH];
+  logic        pipe_valid [DEPTH];
+  logic [6:0]  pipe_dst [DEPTH];
+  logic        pipe_rcp [DEPTH];
+  logic [3:0]  pipe_cap [DEPTH];
 
-  logic       back_valid;
-  logic [3:0] back_cap;
-  logic       result_positive;
-  logic       result_special;
+  logic        back_valid;
+  logic [3:0]  back_cap;
+  logic        result_positive;
+  logic        result_special;
+  logic        result_nan;
 
-  logic [6:0] rcp_dst_next;
-  logic [6:0] rcp_dst_now;
-  logic       rcp_busy;
-  logic [3:0] rcp_count;
-  logic       rcp_write;
+  logic [6:0]  rcp_dst_next;
+  logic [6:0]  rcp_dst_now;
+  logic        rcp_busy;
+  logic [3:0]  rcp_count;
+  logic        rcp_write;
+
+  // Register file read select, predecoded in the layout of lane_rf
+  function automatic logic [22:0] predecode(input logic [6:0] addr);
+    logic [22:0] select;
+    for (int l = 0; l < 16; l++) begin
+      select[l] = addr[3:0] == 4'(l);
+    end
+    for (int h = 0; h < 6; h++) begin
+      select[16 + h] = addr[6:4] == 3'(h);
+    end
+    select[22] = addr == 7'd97;
+    return select;
+  endfunction
 
   // PROGRAM COUNTER
-  // The ROM is read one word ahead, so its decode has a cycle of its own.
-  assign issue_next = start || (active && !word_last);
+  // The ROM output is registered and predecoded into the issue register, so
+  // a pass issues its first word two cycles after start.
+  assign issue_next = armed || (active && !word_last);
   assign rom_addr = pc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pc <= '0;
+      armed <= 1'b0;
       active <= 1'b0;
       done <= 1'b0;
     end else begin
-      pc <= issue_next ? pc + 8'd1 : 8'd0;
+      pc <= (start || issue_next) ? pc + 8'd1 : 8'd0;
+      armed <= start;
       active <= issue_next;
       done <= active && word_last;
     end
   end
 
+  always_ff @(posedge clk) begin
+    rom_data <= rom_word;
+  end
+
   // ISSUE REGISTER
   // Operand B of a gated word is redirected to constant word 96 (+0.0).
-  // An idle lane keeps the result read address in the operand A field.
-  assign gate_closed = rom_word[14] && !pattern[rom_word[13:12]];
+  // An idle lane keeps the result read address in the operand A select.
+  assign gate_closed = rom_data[14] && !pattern[rom_data[13:12]];
 
   always_ff @(posedge clk) begin
-    word_last <= rom_word[46];
-    word_fma <= rom_word[45];
-    word_dst <= rom_word[44:38];
-    src_a <= issue_next ? rom_word[37:31] : rd_addr;
-    src_b <= gate_closed ? 7'd96 : rom_word[30:24];
-    src_c <= rom_word[23:17];
-    neg_prod <= rom_word[16];
-    neg_add <= rom_word[15];
-    word_rcp <= rom_word[11];
-    word_rcp_dst <= rom_word[10:4];
-    word_cap <= rom_word[3:0];
+    word_last <= rom_data[46];
+    word_fma <= rom_data[45];
+    word_dst <= rom_data[44:38];
+    select_a <= predecode(issue_next ? rom_data[37:31] : rd_addr);
+    select_b <= predecode(gate_closed ? 7'd96 : rom_data[30:24]);
+    select_c <= predecode(rom_data[23:17]);
+    neg_prod <= rom_data[16];
+    neg_add <= rom_data[15];
+    word_rcp <= rom_data[11];
+    word_rcp_dst <= rom_data[10:4];
+    word_cap <= rom_data[3:0];
   end
 
   // WRITE-BACK PIPELINE
@@ -122,15 +145,19 @@ module lane_ctrl (
   // The next destination is taken at issue and moves into use at the start,
   // because the previous reciprocal may still write in between.
   assign rcp_start = back_valid && pipe_rcp[DEPTH - 1];
-  assign rcp_write = rcp_busy && rcp_count == 4'd15;
 
+  // The write is decoded a cycle ahead, since it steers both write buses.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rcp_busy <= 1'b0;
-    end else if (rcp_start) begin
-      rcp_busy <= 1'b1;
-    end else if (rcp_write) begin
-      rcp_busy <= 1'b0;
+      rcp_write <= 1'b0;
+    end else begin
+      rcp_write <= rcp_busy && rcp_count == 4'd14;
+      if (rcp_start) begin
+        rcp_busy <= 1'b1;
+      end else if (rcp_write) begin
+        rcp_busy <= 1'b0;
+      end
     end
   end
 
@@ -152,7 +179,8 @@ module lane_ctrl (
   // PASS FLAGS
   // Greater than zero means sign 0, not zero and not NaN.
   assign result_special = fma_result[30:23] == 8'hFF;
-  assign result_positive = !fma_result[31] && fma_result[30:0] != 31'd0 && !(result_special && fma_result[22:0] != 23'd0);
+  assign result_nan = result_special && fma_result[22:0] != 23'd0;
+  assign result_positive = !fma_result[31] && fma_result[30:0] != 31'd0 && !result_nan;
 
   always_ff @(posedge clk) begin
     if (start) begin

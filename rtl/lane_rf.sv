@@ -8,9 +8,9 @@ module lane_rf (
   input  logic        wr_en,
   input  logic [6:0]  wr_addr,
   input  logic [31:0] wr_data,
-  input  logic [6:0]  rd_addr_a,
-  input  logic [6:0]  rd_addr_b,
-  input  logic [6:0]  rd_addr_c,
+  input  logic [22:0] rd_select_a,
+  input  logic [22:0] rd_select_b,
+  input  logic [22:0] rd_select_c,
   output logic [31:0] rd_data_a,
   output logic [31:0] rd_data_b,
   output logic [31:0] rd_data_c
@@ -64,19 +64,18 @@ module lane_rf (
   end
 
   // READ PORTS
-  // Addresses 96 to 127 read constants: 97 is +1.0, the rest +0.0.
+  // Selects come predecoded from the issue register: bits 15:0 pick the word
+  // within a group of 16, bits 21:16 the group, bit 22 the constant +1.0.
+  // Every other constant address selects nothing and reads +0.0.
   always_comb begin
-    rd_data_a = '0;
-    rd_data_b = '0;
-    rd_data_c = '0;
+    rd_data_a = ONE & {32{rd_select_a[22]}};
+    rd_data_b = ONE & {32{rd_select_b[22]}};
+    rd_data_c = ONE & {32{rd_select_c[22]}};
     for (int w = 0; w < WORDS; w++) begin
-      rd_data_a |= word[w] & {32{rd_addr_a == 7'(w)}};
-      rd_data_b |= word[w] & {32{rd_addr_b == 7'(w)}};
-      rd_data_c |= word[w] & {32{rd_addr_c == 7'(w)}};
+      rd_data_a |= word[w] & {32{rd_select_a[16 + w / 16] && rd_select_a[w % 16]}};
+      rd_data_b |= word[w] & {32{rd_select_b[16 + w / 16] && rd_select_b[w % 16]}};
+      rd_data_c |= word[w] & {32{rd_select_c[16 + w / 16] && rd_select_c[w % 16]}};
     end
-    rd_data_a |= ONE & {32{rd_addr_a == 7'd97}};
-    rd_data_b |= ONE & {32{rd_addr_b == 7'd97}};
-    rd_data_c |= ONE & {32{rd_addr_c == 7'd97}};
   end
 
 endmodule

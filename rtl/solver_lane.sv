@@ -18,9 +18,9 @@ module solver_lane (
 
   logic [7:0]  rom_addr;
   logic [46:0] rom_word;
-  logic [6:0]  src_a;
-  logic [6:0]  src_b;
-  logic [6:0]  src_c;
+  logic [22:0] select_a;
+  logic [22:0] select_b;
+  logic [22:0] select_c;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] operand_c;
@@ -50,9 +50,9 @@ module solver_lane (
     .rd_addr    (rd_addr),
     .rom_addr   (rom_addr),
     .rom_word   (rom_word),
-    .src_a      (src_a),
-    .src_b      (src_b),
-    .src_c      (src_c),
+    .select_a   (select_a),
+    .select_b   (select_b),
+    .select_c   (select_c),
     .neg_prod   (neg_prod),
     .neg_add    (neg_add),
     .fma_result (fma_result),
@@ -64,20 +64,20 @@ module solver_lane (
   );
 
   lane_rf u_rf (
-    .clk       (clk),
-    .scan_en   (scan_en),
-    .ld_valid  (ld_valid),
-    .ld_pair   (ld_pair),
-    .ld_data   (ld_data),
-    .wr_en     (wr_en),
-    .wr_addr   (wr_addr),
-    .wr_data   (wr_data),
-    .rd_addr_a (src_a),
-    .rd_addr_b (src_b),
-    .rd_addr_c (src_c),
-    .rd_data_a (operand_a),
-    .rd_data_b (operand_b),
-    .rd_data_c (operand_c)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .ld_valid    (ld_valid),
+    .ld_pair     (ld_pair),
+    .ld_data     (ld_data),
+    .wr_en       (wr_en),
+    .wr_addr     (wr_addr),
+    .wr_data     (wr_data),
+    .rd_select_a (select_a),
+    .rd_select_b (select_b),
+    .rd_select_c (select_c),
+    .rd_data_a   (operand_a),
+    .rd_data_b   (operand_b),
+    .rd_data_c   (operand_c)
   );
 
   // Port A doubles as the result read port while the lane is idle.

@@ -1,0 +1,18 @@
+source flow/settings.tcl
+load_stage 7_place_global
+source flow/rules.tcl
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+read_sdc constraints/func.sdc
+
+# ELECTRICAL REPAIR
+# Slew, capacitance, fanout and long wires, on placement estimates.
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $stage_dir/8_place_detail.odb

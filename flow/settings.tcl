@@ -1,0 +1,81 @@
+# PATHS
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set stage_dir $build/flow
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set top hms_tile
+
+# CELLS
+# The first threshold flavour gives the flops and the clock buffers.
+set vt_flavours {LVT RVT SLVT}
+set vt_tags {LVT L RVT R SLVT SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *DH* *DLL*}
+set macro_names {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set tap_cell TAPCELL_ASAP7_75t_R
+set site asap7sc7p5t
+
+proc corner_libs {corner} {
+    global lib_dir vt_flavours macro_names
+    set files {}
+    foreach vt $vt_flavours {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+        }
+        lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
+    }
+    foreach name $macro_names {
+        lappend files $lib_dir/$name.lib
+    }
+    return $files
+}
+
+proc kit_lefs {} {
+    global platform_dir vt_flavours vt_tags macro_names
+    set files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+    foreach vt $vt_flavours {
+        lappend files $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
+    }
+    foreach name $macro_names {
+        lappend files $platform_dir/lef/$name.lef
+    }
+    return $files
+}
+
+# SYNTHESIS
+# ABC aims below the core period so that placement and the tree have room.
+set abc_delay_ps 850
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+
+# FLOORPLAN
+set start_utilization 0.52
+set aspect_ratio 2.0
+set core_margin 2.16
+
+# MACROS
+set band_height 84.0
+set channel_width 10.0
+set front_end_width 60.0
+set macro_halo 1.0
+
+# RULES
+set reserved_every 4
+set trunk_layers {M5 M7}
+
+# PLACEMENT
+set place_density 0.62
+
+# SESSIONS
+proc read_libraries {} {
+    # Output pins with timing groups in the kit's Liberty
+    suppress_message STA 1212
+    foreach lib [corner_libs SS] {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {name} {
+    global stage_dir
+    read_libraries
+    read_db $stage_dir/$name.odb
+}

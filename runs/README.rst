@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run of the flow on the full design, newest last. Times are
+in picoseconds at SS 0.63 V 100 C with 5% OCV; WNS and TNS are setup, hold
+is the worst hold slack. Overflow is the global router's total, DRC the
+router's violation count and area the placed standard-cell area. Each row
+that decided something has its own record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)

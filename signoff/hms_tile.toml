@@ -1,0 +1,142 @@
+include = "signoff/hms_tile.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "ctl_clk"]]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SHIFT-MODE PORTS
+# The specification budgets the functional ports in func mode only. While
+# scan shifts they keep the same budgets on the 10 ns clocks, so that every
+# port stays timed in both modes.
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "prs_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "fab_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "fab_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.100]
+output_ns = [0.0, 1.100]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, synchronized on clk and on ctl_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+modes = ["func"]
+reason = "asynchronous control reset pin, synchronized on ctl_clk and on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_toggle", "ack_toggle"]
+reason = "host request and response toggles, each into a two-stage bit_sync on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_we", "req_addr", "req_wdata", "rsp_err", "rsp_rdata"]
+reason = "request and response held stable from their toggle until the other side has synchronized it"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after synthesis and the chains are stitched after placement"
+
+# POWER
+# The chip's bump map is not known yet. Bump sites are assumed on a 50 um
+# pitch for each rail, VSS 25 um east of VDD, each fed over 16 um of its M9
+# strap.
+[power]
+workload = "test=workload"
+sources.VDD = [
+    ["M9", 12.5, 17.0], ["M9", 12.5, 21.0], ["M9", 12.5, 25.0], ["M9", 12.5, 29.0], ["M9", 12.5, 33.0],
+    ["M9", 12.5, 67.0], ["M9", 12.5, 71.0], ["M9", 12.5, 75.0], ["M9", 12.5, 79.0], ["M9", 12.5, 83.0],
+    ["M9", 12.5, 117.0], ["M9", 12.5, 121.0], ["M9", 12.5, 125.0], ["M9", 12.5, 129.0], ["M9", 12.5, 133.0],
+    ["M9", 62.5, 17.0], ["M9", 62.5, 21.0], ["M9", 62.5, 25.0], ["M9", 62.5, 29.0], ["M9", 62.5, 33.0],
+    ["M9", 62.5, 67.0], ["M9", 62.5, 71.0], ["M9", 62.5, 75.0], ["M9", 62.5, 79.0], ["M9", 62.5, 83.0],
+    ["M9", 62.5, 117.0], ["M9", 62.5, 121.0], ["M9", 62.5, 125.0], ["M9", 62.5, 129.0], ["M9", 62.5, 133.0],
+    ["M9", 112.5, 17.0], ["M9", 112.5, 21.0], ["M9", 112.5, 25.0], ["M9", 112.5, 29.0], ["M9", 112.5, 33.0],
+    ["M9", 112.5, 67.0], ["M9", 112.5, 71.0], ["M9", 112.5, 75.0], ["M9", 112.5, 79.0], ["M9", 112.5, 83.0],
+    ["M9", 112.5, 117.0], ["M9", 112.5, 121.0], ["M9", 112.5, 125.0], ["M9", 112.5, 129.0], ["M9", 112.5, 133.0],
+    ["M9", 162.5, 17.0], ["M9", 162.5, 21.0], ["M9", 162.5, 25.0], ["M9", 162.5, 29.0], ["M9", 162.5, 33.0],
+    ["M9", 162.5, 67.0], ["M9", 162.5, 71.0], ["M9", 162.5, 75.0], ["M9", 162.5, 79.0], ["M9", 162.5, 83.0],
+    ["M9", 162.5, 117.0], ["M9", 162.5, 121.0], ["M9", 162.5, 125.0], ["M9", 162.5, 129.0], ["M9", 162.5, 133.0],
+    ["M9", 212.5, 17.0], ["M9", 212.5, 21.0], ["M9", 212.5, 25.0], ["M9", 212.5, 29.0], ["M9", 212.5, 33.0],
+    ["M9", 212.5, 67.0], ["M9", 212.5, 71.0], ["M9", 212.5, 75.0], ["M9", 212.5, 79.0], ["M9", 212.5, 83.0],
+    ["M9", 212.5, 117.0], ["M9", 212.5, 121.0], ["M9", 212.5, 125.0], ["M9", 212.5, 129.0], ["M9", 212.5, 133.0],
+    ["M9", 262.5, 17.0], ["M9", 262.5, 21.0], ["M9", 262.5, 25.0], ["M9", 262.5, 29.0], ["M9", 262.5, 33.0],
+    ["M9", 262.5, 67.0], ["M9", 262.5, 71.0], ["M9", 262.5, 75.0], ["M9", 262.5, 79.0], ["M9", 262.5, 83.0],
+    ["M9", 262.5, 117.0], ["M9", 262.5, 121.0], ["M9", 262.5, 125.0], ["M9", 262.5, 129.0], ["M9", 262.5, 133.0],
+    ["M9", 312.5, 17.0], ["M9", 312.5, 21.0], ["M9", 312.5, 25.0], ["M9", 312.5, 29.0], ["M9", 312.5, 33.0],
+    ["M9", 312.5, 67.0], ["M9", 312.5, 71.0], ["M9", 312.5, 75.0], ["M9", 312.5, 79.0], ["M9", 312.5, 83.0],
+    ["M9", 312.5, 117.0], ["M9", 312.5, 121.0], ["M9", 312.5, 125.0], ["M9", 312.5, 129.0], ["M9", 312.5, 133.0],
+]
+sources.VSS = [
+    ["M9", 37.5, 17.0], ["M9", 37.5, 21.0], ["M9", 37.5, 25.0], ["M9", 37.5, 29.0], ["M9", 37.5, 33.0],
+    ["M9", 37.5, 67.0], ["M9", 37.5, 71.0], ["M9", 37.5, 75.0], ["M9", 37.5, 79.0], ["M9", 37.5, 83.0],
+    ["M9", 37.5, 117.0], ["M9", 37.5, 121.0], ["M9", 37.5, 125.0], ["M9", 37.5, 129.0], ["M9", 37.5, 133.0],
+    ["M9", 87.5, 17.0], ["M9", 87.5, 21.0], ["M9", 87.5, 25.0], ["M9", 87.5, 29.0], ["M9", 87.5, 33.0],
+    ["M9", 87.5, 67.0], ["M9", 87.5, 71.0], ["M9", 87.5, 75.0], ["M9", 87.5, 79.0], ["M9", 87.5, 83.0],
+    ["M9", 87.5, 117.0], ["M9", 87.5, 121.0], ["M9", 87.5, 125.0], ["M9", 87.5, 129.0], ["M9", 87.5, 133.0],
+    ["M9", 137.5, 17.0], ["M9", 137.5, 21.0], ["M9", 137.5, 25.0], ["M9", 137.5, 29.0], ["M9", 137.5, 33.0],
+    ["M9", 137.5, 67.0], ["M9", 137.5, 71.0], ["M9", 137.5, 75.0], ["M9", 137.5, 79.0], ["M9", 137.5, 83.0],
+    ["M9", 137.5, 117.0], ["M9", 137.5, 121.0], ["M9", 137.5, 125.0], ["M9", 137.5, 129.0], ["M9", 137.5, 133.0],
+    ["M9", 187.5, 17.0], ["M9", 187.5, 21.0], ["M9", 187.5, 25.0], ["M9", 187.5, 29.0], ["M9", 187.5, 33.0],
+    ["M9", 187.5, 67.0], ["M9", 187.5, 71.0], ["M9", 187.5, 75.0], ["M9", 187.5, 79.0], ["M9", 187.5, 83.0],
+    ["M9", 187.5, 117.0], ["M9", 187.5, 121.0], ["M9", 187.5, 125.0], ["M9", 187.5, 129.0], ["M9", 187.5, 133.0],
+    ["M9", 237.5, 17.0], ["M9", 237.5, 21.0], ["M9", 237.5, 25.0], ["M9", 237.5, 29.0], ["M9", 237.5, 33.0],
+    ["M9", 237.5, 67.0], ["M9", 237.5, 71.0], ["M9", 237.5, 75.0], ["M9", 237.5, 79.0], ["M9", 237.5, 83.0],
+    ["M9", 237.5, 117.0], ["M9", 237.5, 121.0], ["M9", 237.5, 125.0], ["M9", 237.5, 129.0], ["M9", 237.5, 133.0],
+    ["M9", 287.5, 17.0], ["M9", 287.5, 21.0], ["M9", 287.5, 25.0], ["M9", 287.5, 29.0], ["M9", 287.5, 33.0],
+    ["M9", 287.5, 67.0], ["M9", 287.5, 71.0], ["M9", 287.5, 75.0], ["M9", 287.5, 79.0], ["M9", 287.5, 83.0],
+    ["M9", 287.5, 117.0], ["M9", 287.5, 121.0], ["M9", 287.5, 125.0], ["M9", 287.5, 129.0], ["M9", 287.5, 133.0],
+]
