@@ -66,6 +66,7 @@
   "bench": {
     "top": "hms_tile_tb",
     "files": [
+      "tb/fabric_check.sv",
       "tb/hms_tile_tb.sv"
     ],
     "inc": [],

@@ -194,7 +194,8 @@ Pressure stream
 Each channel sends one record of three beats when it ends. ``prs_first`` is
 high on the first beat of each record. ``prs_last`` is high on the third beat
 of the step's last record. Records leave in completion order, not channel
-order: the header says which channel a record belongs to. A receiver starts a
+order, and of two lanes that end in the same cycle the lower-numbered lane's
+record leaves first. The header says which channel a record belongs to. A receiver starts a
 record at ``prs_first`` and discards any record that it had not completed.
 
 .. list-table:: Pressure record

@@ -580,10 +580,61 @@ meets a store on one address may see either word, as :doc:`interface` states.
 The kit's Liberty for the macros is typical only, so timing derates it by 10%
 at every corner.
 
+Sizes
+-----
+
+The first synthesis (Yosys, ASAP7 at SS, ``NUM_LANES`` = 3, before scan
+replacement, in the CI run of commit db05753) gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - solver lane (each of three)
+     - 17,270
+   * - conductance unit (own FMA and inverse square root)
+     - 9,830
+   * - load unit with the next-channel buffer
+     - 4,560
+   * - host port
+     - 3,540
+   * - pressure egress
+     - 1,600
+   * - sequencer and evaluator
+     - 1,540
+   * - store unit
+     - 1,410
+   * - fabric stages
+     - 1,020
+   * - compliance unit
+     - 680
+   * - AXI4-Lite slave
+     - 310
+   * - command ingress
+     - 350
+   * - 20 bank wrappers
+     - 3,130
+   * - total
+     - 79,880
+
+A lane is an FMA (about 5,000 cells), a reciprocal unit (1,000), the register
+file (9,800, of which the three 96-word read multiplexers are 6,600), the
+microcode ROM (800) and its control (800). Every flip-flop of the kit has an
+inverted output only, which adds an inverter to most of the 18,900 flops.
+
+Three lanes is the smallest count that the step allows, and it is the nearest
+to the planned 48,000 cells. The tile is 66% over that figure, and we do not
+cut function to reach it. The step takes 38,852 cycles at three lanes against
+45,000, so a fourth lane is not needed. The cell area after synthesis is
+13,600 um2 and the macros 11,800 um2, so the core at 52% starting
+utilization is 312.7 by 156.3 um (48,900 um2), against about 271 by 135 um in
+the first plan.
+
 Floorplan
 ---------
 
-The core is about 271 by 135 um, with the long axis west to east. The SRAM
+The core is 312.7 by 156.3 um, with the long axis west to east. The SRAM
 field is one band across the middle, as tall as a parameter bank (84 um), with
 logic rows above and below. The front end sits in the centre of the band; the
 lanes take the four corners beside it. Streams and the core clock enter on the

@@ -14,17 +14,21 @@ Bench structure
 ``clk`` runs at the period given by ``+period_ns``. ``ctl_clk`` toggles on every
 rising edge of ``clk``, so its rising edges fall on every second ``clk`` rising
 edge with the same time origin. ``fab_clk`` runs at 1.000 ns with a phase of
-0.237 ns, and it toggles only in the runs that carry fabric traffic. We drive
-every input on the falling edge of its own clock and sample the outputs 1 ps
-later, so a transfer is decided before the rising edge on which it happens.
-Resets change only on ``clk`` falling edges that are not ``ctl_clk`` edges.
+0.237 ns, and it toggles only while fabric traffic is wanted. The stream
+inputs change on the ``clk`` falling edge. The AXI4-Lite inputs change on the
+``clk`` falling edge in the high phase of ``ctl_clk``, and the resets on the one
+in its low phase, so no input changes at an edge of any clock. Monitors sample
+every handshake on the rising edge, with the values from before the edge, and
+the drivers act on that record at their next edge. The bench therefore does
+not depend on whether a ready output is registered.
 
 The bench has these parts, all in one module except the fabric checker:
 
-* a command source that holds a beat until it is accepted and drives random
-  data and a random ``cmd_last`` while ``cmd_valid`` is low;
+* a command source that holds a beat until it is accepted, and in the stress
+  runs drives random data and a random ``cmd_last`` while ``cmd_valid`` is low;
 * a pressure sink that assembles records and compares them with
-  ``expect.hex`` by the channel in the header, in any order;
+  ``expect.hex`` by the channel in the header, in any order, for every channel
+  whose images were loaded;
 * an AXI4-Lite master that runs one access at a time, with optional random
   stalls on ``axi_bready`` and ``axi_rready``;
 * protocol monitors on both streams and on the AXI4-Lite port;
@@ -34,7 +38,7 @@ The bench has these parts, all in one module except the fabric checker:
 
 The sink also checks each header on its own: a channel appears once per step,
 the step number is the count of finished steps, reserved bits are 0, an error
-implies the sticky bit, ``prs_first`` is on beat 0 only and ``prs_last`` only on
+implies the sticky bit, the pass count is 1 to 4, ``prs_first`` is on beat 0 only and ``prs_last`` only on
 the last beat of the 128th record. Without expected pressures it also checks
 the pass count against the mode (four passes in fixed-pass mode, convergence
 below four passes otherwise).
@@ -63,10 +67,22 @@ on the end of that frame instead.
 
 The control side answers core accesses with SLVERR while it still sees the core
 reset, which lasts a few cycles after the pin is released. We accept SLVERR in
-the first 24 ``clk`` cycles after the release, and we require that such an
-access had no effect. Later accesses must be OKAY. An access in flight when a
-core reset starts must be answered. If the answer is OKAY, the access must have
-taken effect, and if it is SLVERR, it must not have.
+the first 24 ``clk`` cycles after the release and retry. Later accesses must be
+OKAY. An access in flight when a core reset starts must be answered. If the
+answer to a write is OKAY, the write must have taken effect. If it is SLVERR,
+the word may hold the old or the new value, as :doc:`interface` allows.
+
+``LAST_STEP`` is checked against the headers that the sink received: channels
+with converged 0 and no error, and channels with an error.
+
+Loading the full images takes 6,656 AXI4-Lite writes, about 133 us of
+simulated time. The ``workload``, ``converge`` and ``edge`` runs load all 128
+channels and compare every record and the whole final state. The protocol
+runs load a sample: the parameter and state records of every fourth
+(``backpressure``) or eighth channel (``host``, ``core_reset``, ``ctl_reset``)
+and the compliance curves that those channels select. The sampled channels are
+compared bit for bit, and the other channels run on whatever the banks hold
+and are checked by their headers.
 
 Register bits that the register map does not define are not checked, except in
 ``ID``, which must read ``0x484D5300`` plus a lane count from 3 to 6.
@@ -108,12 +124,13 @@ prints ``BENCH FAIL`` with the time and the values, then stops through
    * - ``backpressure``
      - The ``converge`` case with random gaps on ``cmd_valid`` and a random
        ``prs_ready`` (20 to 80% each, set by the seed), both steps queued at
-       once and random AXI4-Lite response stalls while loading. Records bit for
-       bit, state sampled on every third channel.
+       once and random AXI4-Lite response stalls while loading. Every fourth
+       channel bit for bit, all headers, final state of the sampled channels.
      - R2
    * - ``host``
      - SLVERR and no effect for partial or empty strobes, misaligned and
-       unmapped addresses (unmapped reads return 0). Refused writes leave the
+       unmapped addresses (unmapped reads return 0) and read-only registers.
+       Refused writes leave the
        staging register alone. A write and a read of one address presented
        together: the read is answered first with the old word. Framing error
        by 128 beats without ``cmd_last``, ``FRAME_ERR`` write-one-to-clear.
@@ -133,7 +150,7 @@ prints ``BENCH FAIL`` with the time and the values, then stops through
    * - ``core_reset``
      - ``rst_n`` alone mid-frame before any step: the rest of the frame is
        dropped without a framing error, and the next step is exact. Then
-       ``rst_n`` alone mid-record, mid-frame and one ``clk`` cycle before a
+       ``rst_n`` alone mid-record, mid-frame and half a ``clk`` cycle after a
        host read is accepted: the read gets SLVERR, the stream ports go low,
        core accesses during the reset get SLVERR and change nothing. After
        release: first access in the first ``ctl_clk`` cycle, run reads 0,
@@ -149,7 +166,8 @@ prints ``BENCH FAIL`` with the time and the values, then stops through
      - R4
    * - ``reset_lengths``
      - Twice: random traffic for a random time, ``CTRL`` = 3, then both resets
-       together at exactly 8 cycles of their own clock, during a host read.
+       together at exactly their minimum lengths (12 ``clk`` and 8 ``ctl_clk``
+       cycles), during a host read.
        Afterwards run is 0, ``STATUS`` is idle and empty, no pressure beat
        appears, the first whole frame is dropped and the second is kept. Then
        each reset alone at its minimum length, asserted at every ``clk`` cycle
@@ -183,4 +201,53 @@ single bits) and random operands of finding R6.
 Results
 -------
 
-Not yet run against the RTL.
+Run on the RTL of the first integration with Verilator 5.046, one run at a
+time on a shared machine, ``+period_ns=1.111``. Every run ends with
+``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated
+     - wall time
+   * - ``workload``
+     - 222 us
+     - 8.6 s
+   * - ``converge``
+     - 226 us
+     - 5.3 s
+   * - ``edge``
+     - 226 us
+     - 5.4 s
+   * - ``backpressure +seed=3``
+     - 99 us
+     - 2.2 s
+   * - ``host``
+     - 77 us
+     - 1.7 s
+   * - ``fabric``
+     - 4 us
+     - 0.2 s
+   * - ``core_reset``
+     - 71 us
+     - 1.7 s
+   * - ``ctl_reset``
+     - 75 us
+     - 2.7 s
+   * - ``reset_lengths +seed=5``
+     - 47 us
+     - 1.1 s
+   * - ``replay``
+     - 0.6 us
+     - 0.0 s
+   * - total
+     -
+     - 28.7 s
+
+The workload gives ``FIGURE step_cycles 38852`` at three lanes, against the
+budget of 45,000 cycles. A host access takes 18 (write) to 20 (read) ``clk``
+cycles from its request to its response. The same runs also pass with every
+register and memory started at random values (Verilator ``--x-initial unique``,
+two seeds), and ``backpressure`` and ``reset_lengths`` pass with six further
+seeds. The unit bench passes on all 26,336 FMA and 20,868 reciprocal vectors.

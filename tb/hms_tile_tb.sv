@@ -110,7 +110,6 @@ module hms_tile_tb;
   int           sink_nonconv [0:15];
   int           sink_errors [0:15];
   int           sink_last_edge = 0;
-  int           sink_last_channel = 0;
   bit           sink_stalled = 1'b0;
   logic [129:0] sink_stalled_beat;
   bit           exact_channel [0:127];
@@ -712,7 +711,6 @@ module hms_tile_tb;
     sink_seen[channel] = 1'b1;
     sink_records++;
     sink_total++;
-    sink_last_channel = channel;
     if (!converged && !error)
       sink_nonconv[step]++;
     if (error)
