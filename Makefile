@@ -7,7 +7,9 @@ SETTINGS := flow/settings.tcl
 RULES := flow/rules.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 
-export BUILD
+FLOW_HOME ?= /opt/orfs/flow
+
+export BUILD FLOW_HOME
 
 .PHONY: vectors test synth floorplan place ci-flow check early clean
 

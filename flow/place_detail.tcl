@@ -5,6 +5,10 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 read_sdc constraints/func.sdc
 
+# scan_en is left free in the flow, so that its tree is buffered and the
+# shift paths get repaired with the functional ones.
+unset_case_analysis [get_ports scan_en]
+
 # ELECTRICAL REPAIR
 # Slew, capacitance, fanout and long wires, on placement estimates.
 estimate_parasitics -placement

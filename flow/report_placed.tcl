@@ -45,10 +45,18 @@ puts $out [format "setup TNS %.1f ps" [expr {[sta::total_negative_slack_cmd max]
 puts $out [format "setup violations %d" [sta::endpoint_violation_count max]]
 
 # CONGESTION
-# A global route estimate; the reserved M6 and M7 tracks are already out
-# of the track grid.
+# A global route estimate; the reserved M6 and M7 tracks are already out of
+# the track grid. Its table is in the stage log; the report file lists the
+# congested routing cells, and is written only when there are some.
+set congestion $stage_dir/congestion.rpt
+file delete -force $congestion
 set_routing_layers -signal M2-M7 -clock M2-M7
-global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $congestion
+set congested 0
+if {[file exists $congestion]} {
+    set congested [llength [regexp -all -inline {<marker} [read [open $congestion]]]]
+}
+puts $out "congested routing cells $congested"
 close $out
 
 foreach clock {clk ctl_clk fab_clk} {

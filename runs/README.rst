@@ -18,3 +18,11 @@ that decided something has its own record beside this file.
      - overflow
      - DRC count
      - area (um2)
+   * - trial-place-1
+     - detailed placement
+     - -294.6
+     - -89,291
+     - not run
+     - 184 tiles (placer estimate)
+     - not run
+     - 14,752
