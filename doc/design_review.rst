@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed by reading it against the requirements, once before any
-design work (R1 to R11) and again on the plan as it then stood (S1 to S5). Each finding below has its failing case,
-its severity, the fix taken into the specification, and the test or run that
-covers it. The bench runs are those of :doc:`verification`.
+design work (R1 to R11) and again on the plan as it then stood (S1 to S5).
+Each finding below has its failing case, its severity, the fix taken into the
+specification, and the test or run that covers it. Every bench run named here
+passes on the current RTL. The bench runs are those of :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
