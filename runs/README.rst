@@ -22,7 +22,7 @@ that decided something has its own record beside this file.
      - detailed placement
      - -294.6
      - -89,291
-     - not run
-     - 184 tiles (placer estimate)
+     - +12.3 (ideal clocks)
+     - 0 (global route)
      - not run
      - 14,752

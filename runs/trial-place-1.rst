@@ -4,9 +4,7 @@ trial-place-1: first synthesis and placement of the full tile
 Commit 9cc4789 with the flow scripts of the working tree at the time (the
 detailed-placement stage leaves ``scan_en`` free for repair), ``NUM_LANES`` = 3,
 ``make place`` in a fresh clone on 4 threads. It reached detailed placement
-and placed timing. The global route of the report stage was still removing
-overflow when these notes were written, so the router's overflow figure is
-not in this record.
+and placed timing, and the report stage's global route.
 
 Size
 ----
@@ -69,8 +67,25 @@ next-channel buffer read needs a register stage. The lane's issue timing is
 fixed by the microcode schedule, so a deeper FMA also needs the model's
 ``FMA`` latency changed and the ROM regenerated.
 
+Global route
+------------
+
+The report stage's global route finished later, on M2 to M7 with the
+reserved M6 and M7 tracks out of the track grid. It needed 14 extra
+iterations (14 min 46 s on 4 threads) and ended with no overflow. M6, the
+only west-east layer over the band, is 34.5% used. ::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M6             1035044        357056           34.50%             0 /  0 /  0
+    M7             1030325         80818            7.84%             0 /  0 /  0
+    Total          8158473       2344993           28.74%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1569050 um
+
+With ideal clocks the worst hold slack at SS is +12.3 ps on ``clk`` and
+``ctl_clk`` and +41.5 ps on ``fab_clk``.
+
 What was not checked
 --------------------
 
-Hold, clock trees, routing and everything after them were not run. The
-global route's overflow is not recorded here.
+Hold at FF, clock trees, detailed routing and everything after them were not
+run.
