@@ -67,3 +67,7 @@ early: $(STAGES)/7_place_global.odb
 
 clean:
 	rm -rf $(STAGES)
+
+# STAGE FRAGMENTS
+# Later stages and project checks keep their rules in mk/.
+include $(wildcard mk/*.mk)

@@ -81,8 +81,8 @@ Schedule
 --------
 
 The scheduler is a cycle-by-cycle list scheduler. Its priority is the longest
-latency path from an operation to the last write, counting 6 cycles for an FMA
-result and 22 for a reciprocal. Register words are then given out in order of
+latency path from an operation to the last write, counting 7 cycles for an FMA
+result and 23 for a reciprocal. Register words are then given out in order of
 the write slot, and a word is reused from the slot after the issue of its last
 reader. The pinned results also lend their words to short-lived values before
 they are written.
@@ -93,23 +93,23 @@ they are written.
    * - figure
      - value
    * - pass length ``LEN``
-     - 213 cycles (148 FMA words, 65 empty words including ``last``)
+     - 220 cycles (148 FMA words, 72 empty words including ``last``)
    * - reciprocals
-     - 10, busy 160 cycles, 75% of the pass
+     - 10, busy 160 cycles, 73% of the pass
    * - write slots used
-     - 158 of 213
+     - 158 of 220
    * - temporary words
-     - 29 of 38 used, peak of 28 live
+     - 28 of 38 used, peak of 27 live
    * - load, pass and sequencer overhead
-     - 29 + 213 + 4 = 246 of 256 cycles, margin 10
+     - 29 + 220 + 4 = 253 of 256 cycles, margin 3
 
 The reciprocal unit sets the length. The first pivot needs two additions, so
-the first reciprocal starts at cycle 6. The words that start reciprocals are
-17 cycles apart, and the tenth starts at cycle 159, so the last pivot's
-reciprocal is readable at 181. The tail of circuit 1 is then ``p_PO``,
+the first reciprocal starts at cycle 7. The words that start reciprocals are
+17 cycles apart, and the tenth starts at cycle 160, so the last pivot's
+reciprocal is readable at 183. The tail of circuit 1 is then ``p_PO``,
 ``p_LPA`` and the inner term of ``p_MC`` (both need ``p_PO`` and only one can
 issue per cycle), ``p_MC``, the discharge valve's ``dp`` and its ``q``, which is
-written in slot 212. The ``last`` word issues there, so 213 is the shortest
+written in slot 219. The ``last`` word issues there, so 220 is the shortest
 length for this program.
 
 The sequencer overhead of 4 cycles per pass is our assumption for the lane's

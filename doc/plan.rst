@@ -327,15 +327,15 @@ these fields.
        NaN or infinity" into the pass's error flag
 
 Timing is counted in issue cycles. An FMA issued at cycle t writes its result
-in write slot t + 6, and a word issued at t + 6 or later reads it. With
-``rcp`` set, the reciprocal takes that result and writes in slot t + 22
-(t + 6 + 16), readable from then on. One reciprocal is in flight at a time.
+in write slot t + 7, and a word issued at t + 7 or later reads it. With
+``rcp`` set, the reciprocal takes that result and writes in slot t + 23
+(t + 7 + 16), readable from then on. One reciprocal is in flight at a time.
 The register file has one write port, so no two results share a slot. The
 model's scheduler keeps these rules, and the lane does not check them.
 
-A reciprocal is in flight from slot t + 6 until its write in slot t + 22, so
+A reciprocal is in flight from slot t + 7 until its write in slot t + 23, so
 the next word with ``rcp`` may issue at t + 16. Because that word's own FMA
-result would then share slot t + 22, the schedule spaces such words at least
+result would then share slot t + 23, the schedule spaces such words at least
 17 cycles apart. A word reads its operands when it issues, so a register word
 can take a new result in any slot after the issue of its last reader. A word
 with ``fma`` = 0 issues nothing and has every field but ``last`` at 0. The

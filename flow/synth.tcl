@@ -22,7 +22,9 @@ chformal -remove
 # so that cells are counted per unit; everything inside them is flattened.
 setattr -mod -set keep_hierarchy 1 $top/c:* %M
 flatten
-synth -top $top -noabc
+# Adders get a Han-Carlson carry tree, since Yosys's own carry unit is a
+# ripple chain that ABC keeps.
+synth -top $top -noabc -extra-map +/choices/han-carlson.v
 opt_clean -purge
 
 # FLOPS

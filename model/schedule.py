@@ -3,8 +3,8 @@ from dataclasses import dataclass
 
 from model import program
 
-FMA_LATENCY = 6
-RCP_LATENCY = 22
+FMA_LATENCY = 7
+RCP_LATENCY = 23
 RCP_BUSY = RCP_LATENCY - FMA_LATENCY
 LOAD_CYCLES = 29
 SEQUENCER_OVERHEAD = 4

@@ -21,8 +21,8 @@ module cond_unit (
   output logic         done          // with the last buffer write
 );
 
-  // The schedule repeats every six cycles with one orifice x a round, and
-  // results are forwarded from the FMA exactly five cycles after issue.
+  // The schedule repeats every seven cycles with one orifice x a round, and
+  // results are forwarded from the FMA exactly six cycles after issue.
   // Orifice x is orifice {x[3], x[1:0]} of circuit x[2], so that the flow
   // coefficients of parameter half 0 are used first. In round r:
   //   phase 0     sub of orifice r, dp0 to the j word and rsqrt
@@ -30,10 +30,11 @@ module cond_unit (
   //   phase 2     g of orifice r - 2, written and into j
   //   phase 1     j of orifice r - 3, with dp0 read back
   //   phase 4, 5  node terms from the table
+  //   phase 6     free, since the FMA takes one cycle longer than a round of six
   // Slot is the issue cycle of the operation being staged; its operands are
   // staged one cycle ahead, from bank reads two cycles before that.
-  localparam logic signed [7:0] LAST_SLOT = 8'sd109;
-  localparam logic signed [7:0] HALF_SLOT = 8'sd52;    // first read of parameter half 1
+  localparam logic signed [8:0] LAST_SLOT = 9'sd127;
+  localparam logic signed [8:0] HALF_SLOT = 9'sd60;    // first read of parameter half 1
 
   localparam logic [1:0] A_STAGE = 2'd0;
   localparam logic [1:0] A_RESULT = 2'd1;
@@ -125,8 +126,25 @@ module cond_unit (
     return bits;
   endfunction
 
+  // Buffer word read for the operation staged in a slot
+  function automatic logic [5:0] buffer_read(input logic active, input logic signed [8:0] at_slot,
+                                             input logic [4:0] at_round, input logic [2:0] at_phase);
+    logic [3:0] orifice;
+    orifice = 4'(at_round - 5'd3);
+    if (active && at_phase == 3'd1 && at_round >= 5'd3 && at_round < 5'd19) begin
+      return {2'b01, orifice[2], orifice[3], orifice[1:0]};
+    end
+    case (at_slot)
+      9'sd18: return 6'd42;
+      9'sd25, 9'sd32: return 6'd45;
+      9'sd74: return 6'd47;
+      9'sd81, 9'sd88: return 6'd50;
+      default: return 6'd0;
+    endcase
+  endfunction
+
   logic              busy;
-  logic signed [7:0] slot;
+  logic signed [8:0] slot;
   logic [4:0]        round;
   logic [2:0]        phase;
 
@@ -139,6 +157,11 @@ module cond_unit (
   logic [3:0]  b_word;
   logic [3:0]  integer_byte;
   logic [5:0]  read_word;
+  logic [5:0]  next_read;
+  logic              next_busy;
+  logic signed [8:0] next_slot;
+  logic [4:0]        next_round;
+  logic [2:0]        next_phase;
   logic [1:0]  a_select;
   logic [2:0]  b_select;
   logic [1:0]  c_select;
@@ -167,9 +190,9 @@ module cond_unit (
   logic        issue_copy;
   logic [5:0]  issue_copy_word;
 
-  logic [5:0]  pipe_write;
-  logic [5:0]  pipe_dp0;
-  logic [5:0]  pipe_word [6];
+  logic [6:0]  pipe_write;
+  logic [6:0]  pipe_dp0;
+  logic [5:0]  pipe_word [7];
   logic [5:0]  word;
 
   logic [31:0] buffer_operand;
@@ -178,6 +201,7 @@ module cond_unit (
   logic [31:0] operand_c;
   logic [31:0] result;
   logic [31:0] halved;
+  logic [31:0] root_out;
   logic [31:0] root;
 
   logic        dp_lam_clk;
@@ -200,38 +224,44 @@ module cond_unit (
   logic [31:0] write_data;
 
   // SLOT COUNTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= 1'b0;
-    end else if (start) begin
-      busy <= 1'b1;
-    end else if (slot == LAST_SLOT) begin
-      busy <= 1'b0;
+  // In the cycle after start, slot -3 is round -1, phase 4.
+  always_comb begin
+    next_busy = busy;
+    next_slot = slot;
+    next_round = round;
+    next_phase = phase;
+    if (start) begin
+      next_busy = 1'b1;
+      next_slot = -9'sd3;
+      next_round = 5'd31;
+      next_phase = 3'd4;
+    end else if (busy) begin
+      next_busy = slot != LAST_SLOT;
+      next_slot = slot + 9'sd1;
+      next_round = (phase == 3'd6) ? round + 5'd1 : round;
+      next_phase = (phase == 3'd6) ? 3'd0 : phase + 3'd1;
     end
   end
 
-  // In the cycle after start, slot -2 is round -1, phase 4.
   always_ff @(posedge clk) begin
-    if (start) begin
-      slot <= -8'sd2;
-      round <= 5'd31;
-      phase <= 3'd4;
-    end else if (busy) begin
-      slot <= slot + 8'sd1;
-      if (phase == 3'd5) begin
-        phase <= 3'd0;
-        round <= round + 5'd1;
-      end else begin
-        phase <= phase + 3'd1;
-      end
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= next_busy;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    slot <= next_slot;
+    round <= next_round;
+    phase <= next_phase;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prm_half <= 1'b0;
     end else begin
-      prm_half <= busy && slot >= HALF_SLOT - 8'sd1;
+      prm_half <= busy && slot >= HALF_SLOT - 9'sd1;
     end
   end
 
@@ -245,7 +275,6 @@ module cond_unit (
     a_source = '0;
     b_word = '0;
     integer_byte = '0;
-    read_word = '0;
     a_select = A_STAGE;
     b_select = B_ONE;
     c_select = C_ZERO;
@@ -271,7 +300,6 @@ module cond_unit (
         end
         3'd1: begin
           if (round >= 5'd3 && round < 5'd19) begin
-            read_word = {2'b01, j_orifice[2], j_orifice[3], j_orifice[1:0]};
             a_select = A_HALF;
             b_select = B_BUFFER;
             write_enable = 1'b1;
@@ -302,133 +330,127 @@ module cond_unit (
     // NODE TERMS
     // q_mc and q_pump go first into binit words, where the adds read them.
     case (slot)
-      -8'sd1: begin
+      -9'sd2: begin
         a_source = param_word(2'd3, 2'd0);
         integer_byte = 4'd15;
         b_select = B_INTEGER;
         write_enable = 1'b1;
         write_word = 6'd47;
       end
-      8'sd4: begin
+      9'sd4: begin
         a_source = param_word(2'd3, 2'd3);
         integer_byte = 4'd14;
         b_select = B_INTEGER;
         write_enable = 1'b1;
         write_word = 6'd42;
       end
-      8'sd5: begin
+      9'sd5: begin
         a_source = param_word(2'd3, 2'd1);
         integer_byte = 4'd12;
         b_select = B_INTEGER;
         write_enable = 1'b1;
         write_word = 6'd45;
       end
-      8'sd10: begin
+      9'sd11: begin
         a_source = param_word(2'd3, 2'd2);
         integer_byte = 4'd13;
         b_select = B_INTEGER;
         write_enable = 1'b1;
         write_word = 6'd50;
       end
-      8'sd11: begin
+      9'sd12: begin
         a_source = param_word(2'd2, 2'd1);
         b_word = 4'd0;
         b_select = B_STAGE;
       end
-      8'sd16: begin
-        read_word = 6'd42;
+      9'sd18: begin
         a_select = A_RESULT;
         c_select = C_BUFFER;
         negate_add = 1'b0;
         write_enable = 1'b1;
         write_word = 6'd42;
       end
-      8'sd17: begin
+      9'sd19: begin
         a_source = param_word(2'd2, 2'd3);
         b_word = 4'd4;
         b_select = B_STAGE;
       end
-      8'sd22: begin
-        read_word = 6'd45;
+      9'sd25: begin
         a_select = A_RESULT;
         c_select = C_BUFFER;
         negate_add = 1'b0;
         write_enable = 1'b1;
         write_word = 6'd46;
       end
-      8'sd23: begin
+      9'sd26: begin
         a_source = param_word(2'd2, 2'd2);
         b_word = 4'd3;
         b_select = B_STAGE;
       end
-      8'sd28: begin
-        read_word = 6'd45;
+      9'sd32: begin
         a_select = A_RESULT;
         c_select = C_BUFFER;
         write_enable = 1'b1;
         write_word = 6'd45;
       end
-      8'sd34: begin
+      9'sd39: begin
         a_source = wheel_cap(2'd0);
         b_word = 4'd1;
         b_select = B_STAGE;
         write_enable = 1'b1;
         write_word = 6'd43;
       end
-      8'sd35: begin
+      9'sd40: begin
         a_source = wheel_cap(2'd1);
         b_word = 4'd2;
         b_select = B_STAGE;
         write_enable = 1'b1;
         write_word = 6'd44;
       end
-      8'sd40: begin
+      9'sd46: begin
         a_source = wheel_cap(2'd2);
         b_word = 4'd6;
         b_select = B_STAGE;
         write_enable = 1'b1;
         write_word = 6'd48;
       end
-      8'sd41: begin
+      9'sd47: begin
         a_source = wheel_cap(2'd3);
         b_word = 4'd7;
         b_select = B_STAGE;
         write_enable = 1'b1;
         write_word = 6'd49;
       end
-      8'sd59: begin
+      9'sd68: begin
         a_source = param_word(2'd2, 2'd0);
         b_word = 4'd5;
         b_select = B_STAGE;
       end
-      8'sd64: begin
-        read_word = 6'd47;
+      9'sd74: begin
         a_select = A_RESULT;
         c_select = C_BUFFER;
         negate_add = 1'b0;
         write_enable = 1'b1;
         write_word = 6'd47;
       end
-      8'sd65: begin
+      9'sd75: begin
         a_source = param_word(2'd2, 2'd2);
         b_word = 4'd9;
         b_select = B_STAGE;
       end
-      8'sd70: begin
-        read_word = 6'd50;
+      9'sd81: begin
         a_select = A_RESULT;
         c_select = C_BUFFER;
         negate_add = 1'b0;
         write_enable = 1'b1;
         write_word = 6'd51;
       end
-      8'sd71: begin
+      9'sd82: begin
         a_source = param_word(2'd2, 2'd1);
         b_word = 4'd8;
         b_select = B_STAGE;
       end
-      8'sd76: begin
-        read_word = 6'd50;
+      9'sd88: begin
         a_select = A_RESULT;
         c_select = C_BUFFER;
         write_enable = 1'b1;
@@ -442,87 +464,87 @@ module cond_unit (
     // Stage A carries the word in a cycle whose operation does not use it and
     // whose write slot is free.
     case (slot)
-      8'sd2:  copy_enable = 1'b1;
-      8'sd8:  copy_enable = 1'b1;
-      8'sd14: copy_enable = 1'b1;
-      8'sd16: copy_enable = 1'b1;
-      8'sd20: copy_enable = 1'b1;
-      8'sd22: copy_enable = 1'b1;
-      8'sd26: copy_enable = 1'b1;
-      8'sd28: copy_enable = 1'b1;
-      8'sd32: copy_enable = 1'b1;
-      8'sd38: copy_enable = 1'b1;
-      8'sd44: copy_enable = 1'b1;
-      8'sd50: copy_enable = 1'b1;
-      8'sd56: copy_enable = 1'b1;
-      8'sd62: copy_enable = 1'b1;
-      8'sd64: copy_enable = 1'b1;
-      8'sd68: copy_enable = 1'b1;
+      9'sd2:  copy_enable = 1'b1;
+      9'sd9:  copy_enable = 1'b1;
+      9'sd16: copy_enable = 1'b1;
+      9'sd18: copy_enable = 1'b1;
+      9'sd23: copy_enable = 1'b1;
+      9'sd25: copy_enable = 1'b1;
+      9'sd30: copy_enable = 1'b1;
+      9'sd32: copy_enable = 1'b1;
+      9'sd37: copy_enable = 1'b1;
+      9'sd44: copy_enable = 1'b1;
+      9'sd51: copy_enable = 1'b1;
+      9'sd58: copy_enable = 1'b1;
+      9'sd65: copy_enable = 1'b1;
+      9'sd72: copy_enable = 1'b1;
+      9'sd74: copy_enable = 1'b1;
+      9'sd79: copy_enable = 1'b1;
       default: copy_enable = 1'b0;
     endcase
 
     case (slot)
-      8'sd2: begin
+      9'sd2: begin
         a_source = param_word(2'd2, 2'd1);
         copy_word = 6'd32;
       end
-      8'sd8: begin
+      9'sd9: begin
         a_source = param_word(2'd2, 2'd2);
         copy_word = 6'd35;
       end
-      8'sd14: begin
+      9'sd16: begin
         a_source = param_word(2'd2, 2'd3);
         copy_word = 6'd36;
       end
-      8'sd16: begin
+      9'sd18: begin
         a_source = param_word(2'd3, 2'd0);
         copy_word = 6'd57;
       end
-      8'sd20: begin
+      9'sd23: begin
         a_source = state_word(4'd3);
         copy_word = 6'd52;
       end
-      8'sd22: begin
+      9'sd25: begin
         a_source = state_word(4'd8);
         copy_word = 6'd53;
       end
-      8'sd26: begin
+      9'sd30: begin
         a_source = state_word(4'd10);
         copy_word = 6'd54;
       end
-      8'sd28: begin
+      9'sd32: begin
         a_source = state_word(4'd11);
         copy_word = 6'd55;
       end
-      8'sd32: begin
+      9'sd37: begin
         a_source = wheel_cap(2'd0);
         copy_word = 6'd33;
       end
-      8'sd38: begin
+      9'sd44: begin
         a_source = wheel_cap(2'd1);
         copy_word = 6'd34;
       end
-      8'sd44: begin
+      9'sd51: begin
         a_source = wheel_cap(2'd2);
         copy_word = 6'd38;
       end
-      8'sd50: begin
+      9'sd58: begin
         a_source = wheel_cap(2'd3);
         copy_word = 6'd39;
       end
-      8'sd56: begin
+      9'sd65: begin
         a_source = param_word(2'd2, 2'd0);
         copy_word = 6'd37;
       end
-      8'sd62: begin
+      9'sd72: begin
         a_source = param_word(2'd2, 2'd1);
         copy_word = 6'd40;
       end
-      8'sd64: begin
+      9'sd74: begin
         a_source = param_word(2'd2, 2'd2);
         copy_word = 6'd41;
       end
-      8'sd68: begin
+      9'sd79: begin
         a_source = param_word(2'd2, 2'd3);
         copy_word = 6'd56;
       end
@@ -534,10 +556,10 @@ module cond_unit (
   // Compliance reads for the staging three slots ahead
   always_comb begin
     case (slot)
-      8'sd29, 8'sd31: cap_next = 4'b0001;
-      8'sd32, 8'sd35: cap_next = 4'b0010;
-      8'sd37, 8'sd41: cap_next = 4'b0100;
-      8'sd38, 8'sd47: cap_next = 4'b1000;
+      9'sd34, 9'sd36: cap_next = 4'b0001;
+      9'sd37, 9'sd41: cap_next = 4'b0010;
+      9'sd43, 9'sd48: cap_next = 4'b0100;
+      9'sd44, 9'sd55: cap_next = 4'b1000;
       default: cap_next = 4'b0000;
     endcase
   end
@@ -571,7 +593,15 @@ module cond_unit (
     assign byte_sources[12 + s] = codes[8 * s +: 8];
   end
 
-  assign buf_rd_pair = read_word[5:1];
+  // The buffer address is registered from the next slot's decode, which
+  // keeps the slot decode out of the buffer's read path.
+  assign read_word = buffer_read(busy, slot, round, phase);
+
+  assign next_read = buffer_read(next_busy, next_slot, next_round, next_phase);
+
+  always_ff @(posedge clk) begin
+    buf_rd_pair <= next_read[5:1];
+  end
 
   // Wide selects are AND-OR trees of decoded selects, which map to far fewer
   // cells than mux trees.
@@ -608,14 +638,14 @@ module cond_unit (
       pipe_write <= '0;
     end else begin
       issue_copy <= busy && copy_enable;
-      pipe_write <= {pipe_write[4:0], busy && write_enable};
+      pipe_write <= {pipe_write[5:0], busy && write_enable};
     end
   end
 
   always_ff @(posedge clk) begin
-    pipe_dp0 <= {pipe_dp0[4:0], write_dp0};
+    pipe_dp0 <= {pipe_dp0[5:0], write_dp0};
     pipe_word[0] <= write_word;
-    for (int k = 1; k < 6; k++) begin
+    for (int k = 1; k < 7; k++) begin
       pipe_word[k] <= pipe_word[k-1];
     end
   end
@@ -657,7 +687,7 @@ module cond_unit (
   // LAMINAR THRESHOLD
   clk_gate u_dp_lam_gate (
     .clk     (clk),
-    .en      (busy && slot == 8'sd0),
+    .en      (busy && slot == 9'sd0),
     .test_en (scan_en),
     .gclk    (dp_lam_clk)
   );
@@ -678,7 +708,7 @@ module cond_unit (
   end
 
   // The word of a g, dp0 or j write names its orifice.
-  assign word = pipe_word[5];
+  assign word = pipe_word[6];
   assign x = {word[2], word[3], word[1:0]};
   assign check = x[3] && x[1];
   assign closed = shut[x];
@@ -700,7 +730,7 @@ module cond_unit (
     end
   end
 
-  assign root_start = pipe_write[5] && pipe_dp0[5];
+  assign root_start = pipe_write[6] && pipe_dp0[6];
 
   always_ff @(posedge clk) begin
     if (root_start) begin
@@ -714,14 +744,19 @@ module cond_unit (
     .scan_en   (scan_en),
     .in_valid  (root_start),
     .in_value  (now_turbulent ? result[30:0] : dp_lam),
-    .out_value (root)
+    .out_value (root_out)
   );
+
+  // The root is due one cycle after the unit gives it, at the issue of g.
+  always_ff @(posedge clk) begin
+    root <= root_out;
+  end
 
   // WRITE-BACK
   // Words 0 to 15 take g, 16 to 31 dp0 and then j; the caliper binit words
   // take add(m, +0).
   assign write_g = word[5:4] == 2'b00;
-  assign write_j = word[5:4] == 2'b01 && !pipe_dp0[5];
+  assign write_j = word[5:4] == 2'b01 && !pipe_dp0[6];
   assign write_fixed = word == 6'd43 || word == 6'd44 || word == 6'd48 || word == 6'd49;
 
   always_comb begin
@@ -742,13 +777,13 @@ module cond_unit (
     end
   end
 
-  assign buf_wr_en = pipe_write[5] || issue_copy;
+  assign buf_wr_en = pipe_write[6] || issue_copy;
   assign buf_wr_word = issue_copy ? issue_copy_word : word;
   assign buf_wr_data = issue_copy ? stage_a : write_data;
 
   // The last write is j of orifice 7 of circuit 1.
-  assign done = pipe_write[5] && write_j && word == 6'd31;
+  assign done = pipe_write[6] && write_j && word == 6'd31;
 
-  one_writer : assert property (@(posedge clk) disable iff (!rst_n) !(pipe_write[5] && issue_copy));
+  one_writer : assert property (@(posedge clk) disable iff (!rst_n) !(pipe_write[6] && issue_copy));
 
 endmodule

@@ -1,4 +1,4 @@
-// Five-stage binary32 fused multiply-add pipeline.
+// Six-stage binary32 fused multiply-add pipeline.
 module fma_pipe (
   input  logic        clk,
   input  logic [31:0] a,
@@ -75,30 +75,23 @@ module fma_pipe (
   assign zero_sign = product_zero & zero_c & product_sign & addend_sign;
 
   // STAGE 1: EXPONENTS
-  // Exponents are biased, signed 10 bits and give the weight of the top bit
-  // of each 48-bit field, which is bit 47 of the product and the hidden bit
-  // of the addend.
-  logic signed [9:0] product_exponent;
-  logic signed [9:0] difference;
-  logic [9:0]        distance;
-  logic              addend_larger;
-  logic              big_product;
-  logic              big_addend;
-  logic              small_product;
-  logic              small_addend;
-  logic [5:0]        shift;
+  // The sum is formed in a 76-bit window. The product sits at bits 48:1 and
+  // the addend is shifted right from bits 74:51. Bit 0 collects every addend
+  // bit shifted below the window, which keeps rounding exact because the
+  // product's own low bits lie below the round position whenever it is hit.
+  // An addend far above the product stays at the top, and the nonzero
+  // product then only sets bit 0.
+  logic signed [10:0] shift_raw;
+  logic               addend_top;
+  logic               product_sticky;
+  logic [6:0]         shift;
+  logic signed [10:0] base_exponent;
 
-  assign product_exponent = 10'(exponent_a) + 10'(exponent_b) - 10'sd126;
-  assign difference = product_exponent - 10'(exponent_c);
-  assign addend_larger = difference[9];
-  assign distance = addend_larger ? -difference : difference;
-  assign shift = (distance > 10'd63) ? 6'd63 : distance[5:0];
-
-  // A zero term is never the larger one, so it cannot push the other out.
-  assign big_product = ~product_zero & (zero_c | ~addend_larger);
-  assign big_addend = ~zero_c & (product_zero | addend_larger);
-  assign small_product = ~product_zero & big_addend;
-  assign small_addend = ~zero_c & big_product;
+  assign shift_raw = 11'(exponent_a) + 11'(exponent_b) - 11'(exponent_c) - 11'sd100;
+  assign addend_top = product_zero | (~zero_c & shift_raw[10]);
+  assign product_sticky = ~product_zero & ~zero_c & shift_raw[10];
+  assign shift = addend_top ? 7'd0 : (shift_raw > 11'sd127) ? 7'd127 : shift_raw[6:0];
+  assign base_exponent = addend_top ? 11'(exponent_c) + 11'sd1 : 11'(exponent_a) + 11'(exponent_b) - 11'sd99;
 
   // STAGE 1: MULTIPLY
   logic [47:0] product_sum;
@@ -112,82 +105,78 @@ module fma_pipe (
   );
 
   // STAGE 1 REGISTERS
-  logic [47:0]       sum_1;
-  logic [47:0]       carry_1;
-  logic [22:0]       fraction_c_1;
-  logic              big_product_1;
-  logic              big_addend_1;
-  logic              small_product_1;
-  logic              small_addend_1;
-  logic [5:0]        shift_1;
-  logic              subtract_1;
-  logic              big_sign_1;
-  logic signed [9:0] big_exponent_1;
-  logic              special_1;
-  logic              special_nan_1;
-  logic              special_sign_1;
-  logic              zero_sign_1;
+  logic [47:0]        sum_1;
+  logic [47:0]        carry_1;
+  logic [23:0]        mantissa_c_1;
+  logic               keep_product_1;
+  logic               product_sticky_1;
+  logic [6:0]         shift_1;
+  logic               subtract_1;
+  logic               product_sign_1;
+  logic               addend_sign_1;
+  logic signed [10:0] base_exponent_1;
+  logic               special_1;
+  logic               special_nan_1;
+  logic               special_sign_1;
+  logic               zero_sign_1;
 
   always_ff @(posedge clk) begin
     sum_1 <= product_sum;
     carry_1 <= product_carry;
-    fraction_c_1 <= operand_c[22:0];
-    big_product_1 <= big_product;
-    big_addend_1 <= big_addend;
-    small_product_1 <= small_product;
-    small_addend_1 <= small_addend;
+    mantissa_c_1 <= zero_c ? 24'd0 : {1'b1, operand_c[22:0]};
+    keep_product_1 <= ~product_zero & ~product_sticky;
+    product_sticky_1 <= product_sticky;
     shift_1 <= shift;
     subtract_1 <= product_sign ^ addend_sign;
-    big_sign_1 <= big_addend ? addend_sign : product_sign;
-    big_exponent_1 <= big_addend ? 10'(exponent_c) : product_exponent;
+    product_sign_1 <= product_sign;
+    addend_sign_1 <= addend_sign;
+    base_exponent_1 <= base_exponent;
     special_1 <= special_nan | special_infinite;
     special_nan_1 <= special_nan;
     special_sign_1 <= special_sign;
     zero_sign_1 <= zero_sign;
   end
 
-  // STAGE 2: ALIGN
-  // The larger term takes bits 49:2 of a 51-bit window. The smaller one is
-  // shifted right from the same place, and whatever leaves bit 1 is ORed
-  // into bit 0, which keeps the rounding exact in both directions. A
-  // subtraction stores the smaller term inverted to unload the adder stage.
+  // STAGE 2: PRODUCT AND ALIGN
+  // A subtraction stores the addend inverted, and the adder's incremented sum
+  // completes the two's complement.
   logic [47:0] product;
-  logic [47:0] addend_field;
-  logic [47:0] big_term;
-  logic [47:0] small_term;
-  logic [48:0] shifted;
-  logic [47:0] below_mask;
-  logic        sticky;
+  logic [75:0] addend_field;
+  logic [75:0] shifted;
+  logic [23:0] below_mask;
+  logic        addend_sticky;
 
   assign product = sum_1 + carry_1;
-  assign addend_field = {1'b1, fraction_c_1, 24'd0};
-  assign big_term = ({48{big_product_1}} & product) | ({48{big_addend_1}} & addend_field);
-  assign small_term = ({48{small_product_1}} & product) | ({48{small_addend_1}} & addend_field);
-  assign shifted = {small_term, 1'b0} >> shift_1;
+  assign addend_field = {1'b0, mantissa_c_1, 51'd0};
+  assign shifted = addend_field >> shift_1;
 
-  for (genvar bit_index = 0; bit_index < 48; bit_index++) begin : g_mask
-    assign below_mask[bit_index] = shift_1 > 6'(bit_index + 1);
+  for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : g_mask
+    assign below_mask[bit_index] = shift_1 > 7'(bit_index + 51);
   end
 
-  assign sticky = |(small_term & below_mask);
+  assign addend_sticky = |(mantissa_c_1 & below_mask);
 
   // STAGE 2 REGISTERS
-  logic [47:0]       big_2;
-  logic [49:0]       aligned_2;
-  logic              subtract_2;
-  logic              big_sign_2;
-  logic signed [9:0] big_exponent_2;
-  logic              special_2;
-  logic              special_nan_2;
-  logic              special_sign_2;
-  logic              zero_sign_2;
+  logic [47:0]        product_2;
+  logic               product_sticky_2;
+  logic [75:0]        addend_2;
+  logic               subtract_2;
+  logic               product_sign_2;
+  logic               addend_sign_2;
+  logic signed [10:0] base_exponent_2;
+  logic               special_2;
+  logic               special_nan_2;
+  logic               special_sign_2;
+  logic               zero_sign_2;
 
   always_ff @(posedge clk) begin
-    big_2 <= big_term;
-    aligned_2 <= {shifted, sticky} ^ {50{subtract_1}};
+    product_2 <= product & {48{keep_product_1}};
+    product_sticky_2 <= product_sticky_1;
+    addend_2 <= {shifted[75:1], shifted[0] | addend_sticky} ^ {76{subtract_1}};
     subtract_2 <= subtract_1;
-    big_sign_2 <= big_sign_1;
-    big_exponent_2 <= big_exponent_1;
+    product_sign_2 <= product_sign_1;
+    addend_sign_2 <= addend_sign_1;
+    base_exponent_2 <= base_exponent_1;
     special_2 <= special_1;
     special_nan_2 <= special_nan_1;
     special_sign_2 <= special_sign_1;
@@ -195,116 +184,142 @@ module fma_pipe (
   end
 
   // STAGE 3: ADD
-  // A subtraction adds the complement. With a carry out the larger term won
-  // and the sum plus one is the difference, otherwise the inverted sum is.
-  logic [50:0] raw_sum;
-  logic [50:0] raw_sum_plus_one;
+  logic [75:0] raw_sum;
+  logic [75:0] raw_sum_plus_one;
   logic        carry_out;
-  logic [50:0] magnitude;
-  logic        result_sign;
-  logic [5:0]  leading_zeros;
-  logic        magnitude_zero;
 
-  compound_adder #(.WIDTH(51)) u_adder (
-    .x            ({1'b0, big_2, 2'b00}),
-    .y            ({subtract_2, aligned_2}),
+  compound_adder #(.WIDTH(76)) u_adder (
+    .x            ({27'd0, product_2, product_sticky_2}),
+    .y            (addend_2),
     .sum          (raw_sum),
     .sum_plus_one (raw_sum_plus_one),
     .carry_out    (carry_out)
   );
 
-  always_comb begin
-    if (!subtract_2) begin
-      magnitude = raw_sum;
-    end else if (carry_out) begin
-      magnitude = raw_sum_plus_one;
-    end else begin
-      magnitude = ~raw_sum;
-    end
-  end
-
-  assign result_sign = big_sign_2 ^ (subtract_2 & ~carry_out);
-
-  leading_zero_count #(.WIDTH(64)) u_count (
-    .value ({magnitude, 13'd0}),
-    .count (leading_zeros),
-    .zero  (magnitude_zero)
-  );
-
   // STAGE 3 REGISTERS
-  logic [50:0]       magnitude_3;
-  logic [5:0]        leading_zeros_3;
-  logic              magnitude_zero_3;
-  logic              result_sign_3;
-  logic signed [9:0] big_exponent_3;
-  logic              special_3;
-  logic              special_nan_3;
-  logic              special_sign_3;
-  logic              zero_sign_3;
+  logic [75:0]        sum_3;
+  logic [75:0]        sum_plus_one_3;
+  logic               carry_3;
+  logic               subtract_3;
+  logic               product_sign_3;
+  logic               addend_sign_3;
+  logic signed [10:0] base_exponent_3;
+  logic               special_3;
+  logic               special_nan_3;
+  logic               special_sign_3;
+  logic               zero_sign_3;
 
   always_ff @(posedge clk) begin
-    magnitude_3 <= magnitude;
-    leading_zeros_3 <= leading_zeros;
-    magnitude_zero_3 <= magnitude_zero;
-    result_sign_3 <= result_sign;
-    big_exponent_3 <= big_exponent_2;
+    sum_3 <= raw_sum;
+    sum_plus_one_3 <= raw_sum_plus_one;
+    carry_3 <= carry_out;
+    subtract_3 <= subtract_2;
+    product_sign_3 <= product_sign_2;
+    addend_sign_3 <= addend_sign_2;
+    base_exponent_3 <= base_exponent_2;
     special_3 <= special_2;
     special_nan_3 <= special_nan_2;
     special_sign_3 <= special_sign_2;
     zero_sign_3 <= zero_sign_2;
   end
 
-  // STAGE 4: NORMALIZE AND ROUND
-  logic [23:0]       normalized;
-  logic [25:0]       sticky_mask;
-  logic [22:0]       fraction;
-  logic              round_bit;
-  logic              sticky_bit;
-  logic              round_up;
-  logic [22:0]       rounded;
-  logic              round_carry;
-  logic signed [9:0] exponent;
-  logic signed [9:0] exponent_plus_one;
-  logic              flush;
-  logic              overflow;
-  logic [7:0]        result_exponent;
-  logic [31:0]       packed_result;
+  // STAGE 4: MAGNITUDE AND COUNT
+  // In a subtraction a carry out means the product was larger and the
+  // incremented sum is the difference, otherwise the inverted sum is.
+  logic [75:0] magnitude;
+  logic        result_sign;
+  logic [6:0]  leading_zeros;
+  logic        magnitude_zero;
 
-  // The shift puts the leading one at bit 50, and only the fraction and the
-  // round bit below it are kept. A carry out of the fraction moves the result
-  // to the next binade with a zero fraction.
-  assign normalized = 24'((magnitude_3 << leading_zeros_3) >> 26);
-  assign fraction = normalized[23:1];
-  assign round_bit = normalized[0];
-
-  // Sticky bits taken before the shift
-  for (genvar bit_index = 0; bit_index < 26; bit_index++) begin : g_sticky
-    assign sticky_mask[bit_index] = leading_zeros_3 < 6'(26 - bit_index);
+  always_comb begin
+    if (!subtract_3) begin
+      magnitude = sum_3;
+    end else if (carry_3) begin
+      magnitude = sum_plus_one_3;
+    end else begin
+      magnitude = ~sum_3;
+    end
   end
 
-  assign sticky_bit = |(magnitude_3[25:0] & sticky_mask);
+  assign result_sign = (subtract_3 & ~carry_3) ? addend_sign_3 : product_sign_3;
+
+  leading_zero_count #(.WIDTH(128)) u_count (
+    .value ({magnitude, 52'd0}),
+    .count (leading_zeros),
+    .zero  (magnitude_zero)
+  );
+
+  // STAGE 4 REGISTERS
+  logic [75:0]        magnitude_4;
+  logic [6:0]         leading_zeros_4;
+  logic               magnitude_zero_4;
+  logic               result_sign_4;
+  logic signed [10:0] base_exponent_4;
+  logic               special_4;
+  logic               special_nan_4;
+  logic               special_sign_4;
+  logic               zero_sign_4;
+
+  always_ff @(posedge clk) begin
+    magnitude_4 <= magnitude;
+    leading_zeros_4 <= leading_zeros;
+    magnitude_zero_4 <= magnitude_zero;
+    result_sign_4 <= result_sign;
+    base_exponent_4 <= base_exponent_3;
+    special_4 <= special_3;
+    special_nan_4 <= special_nan_3;
+    special_sign_4 <= special_sign_3;
+    zero_sign_4 <= zero_sign_3;
+  end
+
+  // STAGE 5: NORMALIZE AND ROUND
+  logic [75:0]        normalized;
+  logic [50:0]        sticky_mask;
+  logic [22:0]        fraction;
+  logic               round_bit;
+  logic               sticky_bit;
+  logic               round_up;
+  logic [22:0]        rounded;
+  logic               round_carry;
+  logic signed [10:0] exponent;
+  logic signed [10:0] exponent_plus_one;
+  logic               flush;
+  logic               overflow;
+  logic [7:0]         result_exponent;
+  logic [31:0]        packed_result;
+
+  // The shift puts the leading one at bit 75. A carry out of the fraction
+  // moves the result to the next binade with a zero fraction.
+  assign normalized = magnitude_4 << leading_zeros_4;
+  assign fraction = normalized[74:52];
+  assign round_bit = normalized[51];
+
+  // Sticky bits taken before the shift
+  for (genvar bit_index = 0; bit_index < 51; bit_index++) begin : g_sticky
+    assign sticky_mask[bit_index] = leading_zeros_4 < 7'(51 - bit_index);
+  end
+
+  assign sticky_bit = |(magnitude_4[50:0] & sticky_mask);
   assign round_up = round_bit & (sticky_bit | fraction[0]);
   assign {round_carry, rounded} = {1'b0, fraction} + 24'(round_up);
 
-  // The leading one of the window sits at bit 50 after the shift, one place
-  // above the top of the larger term.
-  assign exponent = big_exponent_3 + 10'sd1 - 10'($unsigned(leading_zeros_3));
-  assign exponent_plus_one = exponent + 10'sd1;
-  assign flush = round_carry ? (exponent_plus_one < 10'sd1) : (exponent < 10'sd1);
-  assign overflow = round_carry ? (exponent_plus_one > 10'sd254) : (exponent > 10'sd254);
+  assign exponent = base_exponent_4 - 11'($unsigned(leading_zeros_4));
+  assign exponent_plus_one = exponent + 11'sd1;
+  assign flush = round_carry ? (exponent_plus_one < 11'sd1) : (exponent < 11'sd1);
+  assign overflow = round_carry ? (exponent_plus_one > 11'sd254) : (exponent > 11'sd254);
   assign result_exponent = round_carry ? exponent_plus_one[7:0] : exponent[7:0];
 
   always_comb begin
-    if (special_3) begin
-      packed_result = special_nan_3 ? QUIET_NAN : {special_sign_3, 8'hFF, 23'd0};
-    end else if (magnitude_zero_3) begin
-      packed_result = {zero_sign_3, 31'd0};
+    if (special_4) begin
+      packed_result = special_nan_4 ? QUIET_NAN : {special_sign_4, 8'hFF, 23'd0};
+    end else if (magnitude_zero_4) begin
+      packed_result = {zero_sign_4, 31'd0};
     end else if (flush) begin
-      packed_result = {result_sign_3, 31'd0};
+      packed_result = {result_sign_4, 31'd0};
     end else if (overflow) begin
-      packed_result = {result_sign_3, 8'hFF, 23'd0};
+      packed_result = {result_sign_4, 8'hFF, 23'd0};
     end else begin
-      packed_result = {result_sign_3, result_exponent, rounded};
+      packed_result = {result_sign_4, result_exponent, rounded};
     end
   end
 

@@ -24,7 +24,7 @@ module lane_ctrl (
   output logic [31:0] wr_data
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 6;
 
   logic [7:0]  pc;
   logic [46:0] rom_data;

@@ -2,7 +2,7 @@ module fma_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int FMA_LATENCY = 5;
+  localparam int FMA_LATENCY = 6;
   localparam int RCP_LATENCY = 16;
 
   logic        clk = 1'b0;
