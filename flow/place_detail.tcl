@@ -14,6 +14,10 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 
+# TIMING REPAIR
+# Setup only, on placement estimates; hold waits for the clock trees.
+repair_timing -setup
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

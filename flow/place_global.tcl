@@ -11,6 +11,6 @@ buffer_ports -inputs -outputs
 read_sdc constraints/func.sdc
 
 # PLACEMENT
-global_placement -density $place_density -routability_driven
+global_placement -density $place_density -routability_driven -timing_driven
 
 write_db $stage_dir/7_place_global.odb

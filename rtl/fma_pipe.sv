@@ -279,6 +279,7 @@ module fma_pipe (
   logic               round_bit;
   logic               sticky_bit;
   logic               round_up;
+  logic [22:0]        fraction_plus_one;
   logic [22:0]        rounded;
   logic               round_carry;
   logic signed [10:0] exponent;
@@ -300,8 +301,11 @@ module fma_pipe (
   end
 
   assign sticky_bit = |(magnitude_4[50:0] & sticky_mask);
+  // The increment is formed beside the sticky bit, which then only selects.
+  assign fraction_plus_one = fraction + 23'd1;
   assign round_up = round_bit & (sticky_bit | fraction[0]);
-  assign {round_carry, rounded} = {1'b0, fraction} + 24'(round_up);
+  assign round_carry = round_up & (&fraction);
+  assign rounded = round_up ? fraction_plus_one : fraction;
 
   assign exponent = base_exponent_4 - 11'($unsigned(leading_zeros_4));
   assign exponent_plus_one = exponent + 11'sd1;
