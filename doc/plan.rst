@@ -623,18 +623,25 @@ file (9,800, of which the three 96-word read multiplexers are 6,600), the
 microcode ROM (800) and its control (800). Every flip-flop of the kit has an
 inverted output only, which adds an inverter to most of the 18,900 flops.
 
+The FMA was restaged after the first placement (one more register stage,
+the addend aligned beside the multiplier), and adders now have a prefix
+carry tree. Synthesis of commit c6c0f21 (run trial-place-2) gives 83,247
+cells: a lane 18,048, the conductance unit 10,864, the load unit 4,518 and
+the host port 3,538, with the other units as above.
+
 Three lanes is the smallest count that the step allows, and it is the nearest
-to the planned 48,000 cells. The tile is 66% over that figure, and we do not
-cut function to reach it. The step takes 38,852 cycles at three lanes against
-45,000, so a fourth lane is not needed. The cell area after synthesis is
-13,600 um2 and the macros 11,800 um2, so the core at 52% starting
-utilization is 312.7 by 156.3 um (48,900 um2), against about 271 by 135 um in
-the first plan.
+to the planned 48,000 cells. The tile is 73% over that figure, and we do not
+cut function to reach it. The step takes 40,268 cycles at three lanes against
+45,000 (run ``workload``), so a fourth lane is not needed. The cell area after scan
+replacement is 14,218 um2 and the macros 11,798 um2 (run trial-place-2), so
+the core at 52% starting utilization is 316.4 by 158.2 um (50,067 um2) and
+the die, with its 2.16 um margin, 320.8 by 162.5 um. The first plan expected
+about 271 by 135 um.
 
 Floorplan
 ---------
 
-The core is 312.7 by 156.3 um, with the long axis west to east. The SRAM
+The core is 316.4 by 158.2 um, with the long axis west to east. The SRAM
 field is one band across the middle, as tall as a parameter bank (84 um), with
 logic rows above and below. The front end sits in the centre of the band; the
 lanes take the four corners beside it. Streams and the core clock enter on the

@@ -26,3 +26,11 @@ that decided something has its own record beside this file.
      - 0 (global route)
      - not run
      - 14,752
+   * - trial-place-2
+     - detailed placement
+     - -0.7
+     - -0.7
+     - +12.1 (ideal clocks)
+     - 0 (global route)
+     - not run
+     - 14,703
