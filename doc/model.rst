@@ -211,7 +211,8 @@ in ``compl.hex`` and no channel selects them.
        check-valve coefficients) converges on its fourth pass
    * - ``edge``
      - converging, 2
-     - the directed channels below, then random channels
+     - the directed channels below, then random channels; it loads 9
+       compliance curves, the other cases 4
    * - ``fma``
      -
      - ``fma_vectors.hex``: lines of a, b, c, control (bit 0 ``neg_prod``,
@@ -263,6 +264,25 @@ search and is kept as fixed numbers.
    * - 16
      - 0 bar everywhere, pedal and pump running
      - MC, calipers and PO above 0 in both steps (asserted)
+   * - 17, 18
+     - infinite and NaN ``dp_lam``
+     - bit-exact against the model
+   * - 19, 20
+     - MC capacitance 3e38 at 0 and at 20 bar
+     - bit-exact against the model
+   * - 21
+     - turbulent inlets with k = 0 and k = NaN
+     - bit-exact against the model
+   * - 22
+     - NaN caliper pressure
+     - bit-exact against the model
+   * - 23 to 86
+     - compliance probes: curves 4 to 8 start segment 8 at A = 0x42555555,
+       B = 0x3DAAAAAA (A's complement in bits 30:0), -A, -B and a tiny
+       negative value, and each wheel meets the 64 first comparisons
+       (equality at +A and -A, a one-bit smaller and a one-bit larger
+       negative pressure for every bit)
+     - bit-exact against the model
 
 Note that a check valve at a ``dp`` of rounding size can alternate between
 open and closed: with all pressures of a circuit equal and the discharge valve

@@ -28,7 +28,8 @@ The bench has these parts, all in one module except the fabric checker:
   runs drives random data and a random ``cmd_last`` while ``cmd_valid`` is low;
 * a pressure sink that assembles records and compares them with
   ``expect.hex`` by the channel in the header, in any order, for every channel
-  whose images were loaded;
+  whose images were loaded, and that can hold ``prs_ready`` low for long
+  stretches (see ``backpressure``);
 * an AXI4-Lite master that runs one access at a time, with optional random
   stalls on ``axi_bready`` and ``axi_rready``;
 * protocol monitors on both streams and on the AXI4-Lite port;
@@ -76,8 +77,13 @@ the word may hold the old or the new value, as :doc:`interface` allows.
 with converged 0 and no error, and channels with an error.
 
 Loading the full images takes 6,656 AXI4-Lite writes, about 133 us of
-simulated time. The ``workload``, ``converge`` and ``edge`` runs load all 128
-channels and compare every record and the whole final state. The protocol
+simulated time, and ``edge`` adds 640 writes for its five extra curves. The
+``workload``, ``converge`` and ``edge`` runs load all 128 channels and compare
+every record and the final state. The final state is read as words 10 to 15
+of every channel, and words 0 to 9 (the pressures, which the records carry as
+well) of every fourth channel and of each channel whose last record had an
+error, since that state keeps the old pressures. This leaves out 960 reads a
+run, about 19 us. The protocol
 runs load a sample: the parameter and state records of every fourth
 (``backpressure``) or eighth channel (``host``, ``core_reset``, ``ctl_reset``)
 and the compliance curves that those channels select. The sampled channels are
@@ -104,7 +110,7 @@ prints ``BENCH FAIL`` with the time and the values, then stops through
    * - ``workload``
      - Loads the ``workload`` case (fixed-pass, one step) by AXI4-Lite, sends the
        128 beats and sets ``CTRL``. Every record is compared bit for bit. Then
-       ``STEP_COUNT``, ``LAST_STEP``, ``STATUS`` and all 2,048 state words are
+       ``STEP_COUNT``, ``LAST_STEP``, ``STATUS`` and the final state are
        checked. Prints ``FIGURE step_cycles`` (``clk`` cycles from the ``CTRL``
        write response to the last pressure beat, ``prs_ready`` held high) and
        ``step_start_ns``/``step_end_ns`` for the power window. The fabric runs
@@ -119,13 +125,20 @@ prints ``BENCH FAIL`` with the time and the values, then stops through
      - The ``edge`` case: equal pressures, dp at and around ``dp_lam``,
        subnormal dp, closed valves, a NaN channel (error flag, old state kept,
        sticky bit), the reverse-dp check valve and a channel pressurized from
-       0 bar.
+       0 bar. Then an infinite and a NaN ``dp_lam`` (rsqrt of infinity and of
+       NaN), a master cylinder capacitance of 3e38 at 0 and 20 bar (reciprocal
+       flushed to zero, ``cap * pn`` overflowing), a turbulent inlet with
+       ``k`` = 0 and NaN (halving a zero and a NaN), a NaN caliper pressure,
+       and the 64 compliance probe channels described under Mutants.
      - R1
    * - ``backpressure``
      - The ``converge`` case with random gaps on ``cmd_valid`` and a random
        ``prs_ready`` (20 to 80% each, set by the seed), both steps queued at
-       once and random AXI4-Lite response stalls while loading. Every fourth
-       channel bit for bit, all headers, final state of the sampled channels.
+       once and random AXI4-Lite response stalls while loading. In the first
+       16 records of every 64, ``prs_ready`` is held low for 400 cycles after
+       beat 1 of each record, and at record 40 of every 64 for 1,000 cycles
+       after beat 0 or 2. Every fourth channel bit for bit, all headers, final
+       state of the sampled channels, and at least one stall per four records.
      - R2
    * - ``host``
      - SLVERR and no effect for partial or empty strobes, misaligned and
@@ -198,12 +211,221 @@ mismatch or a failed build makes the script exit non-zero. The vectors hold
 the directed mantissa patterns (all ones, hidden bit only, alternating,
 single bits) and random operands of finding R6.
 
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic, and a mutant counts as caught when a run fails or hangs. The
+draw on the RTL of the first integration caught 25 of the 30, against 26
+needed. We traced each survivor to the behaviour that it breaks and changed
+the bench or the ``edge`` case where a run could see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it breaks
+     - answer
+   * - ``same`` of a level-1 group (bits 11:10) stuck at 0 in the comparator
+       of wheel 3 of the compliance unit
+     - the search step at a start pressure that equals the caliper pressure
+       above bit 11 and is larger in bits 9:8; every start pressure had zero
+       low bits and none was negative
+     - compliance probes in ``edge``
+   * - slot bit 5 stuck at 1 in the conductance unit's decode of slot 40 for
+       ``b_word``
+     - nothing, see below
+     - equivalent
+   * - a leaf input of a lane FMA's leading-zero count stuck at 0
+     - normalization of a sum whose leading one falls on that bit (bit 41 of
+       the 64-bit count)
+     - open, see below
+   * - ``wr_sel[0]`` held at 1 in a cycle without a push, egress FIFO
+     - a push with three or more beats queued also overwrites the beat three
+       places back; no run queued more than two
+     - long stalls in ``backpressure``
+   * - test enable of the clock gate of store result 2 inverted
+     - result 2 takes result 3 in every cycle, which shows only while beat 0
+       of a record waits for the FIFO; the FIFO never filled
+     - long stalls in ``backpressure``
+
+Compliance probes
+~~~~~~~~~~~~~~~~~
+
+Curves 4 to 8 of every wheel are loaded in ``edge`` only. Segment 8, the first
+probe of the search, starts at A = 0x42555555 (curve 4), B = 0x3DAAAAAA
+(curve 5, the complement of A in bits 30:0), -A (curve 6), -B (curve 7) and
+the tiny -1.76e-38 (curve 8, exponent field 1). Each wheel meets 64 first
+comparisons, one in each probe channel:
+
+* the start pressure itself at A and at -A;
+* for each of bits 0 to 30, a positive pressure that differs from A or B in
+  that bit alone and is smaller;
+* for each of bits 0 to 30, a negative pressure that differs from -A, -B or
+  the tiny start in that bit alone and is larger in magnitude.
+
+Together they drive every node of the comparator tree to both values where it
+decides the result, and both sign cases that use ``equal``. A raised exponent
+bit uses the tiny start, because from -A it gives pressures of up to 3e37 bar,
+at which the caliper capacitance no longer shows in the solved pressure. The
+probe pressures stay between -107 and 53 bar.
+
+Long stalls
+~~~~~~~~~~~
+
+A stall that starts after beat 1 of a record leaves beat 2 in the output
+register, so the six FIFO entries fill with two whole records and the store
+waits with beat 0 of the third. A stall after beat 0 or beat 2 leaves the
+store waiting on beat 2 or beat 1. Stalling again after beat 1 of every
+following record keeps the alignment, so every record that meets a full FIFO
+waits with its beat 0. Only the sampled channels are compared bit for bit and
+most of the others end with an error, so such a wait must often fall on a
+sampled channel. A scratch run with a probe on the store counted 133 waits,
+61 of them with beat 0, 17 of those on sampled channels.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+These change no port in any cycle, so no bench can catch them:
+
+* Slot bit 5 stuck at 1 in the decode of slot 40 for ``b_word`` (conductance
+  unit before the seven-cycle rounds). Slot 8 is the only other value that
+  then matches, and it sets ``b_word`` to 6 in place of 0. The operation
+  staged in slot 8 selects ``B_ONE`` and ``C_ZERO``, so ``stage_b`` of that
+  cycle reaches no operand. The full bench passes with this change applied by
+  hand.
+* The test enable of the clock gate of store result 10 or 11 inverted. The
+  register then loads in every cycle, but results 10 and 11 (the LPA volumes)
+  are read only by the state write, which takes them at the first edge of
+  beat 0, and they are not in the pressure record.
+* ``active`` inverted as the hold condition of the reciprocal unit (control
+  draw). After its write in step 14 the unit keeps counting and writes
+  ``result`` again every 16 cycles, but the lane takes the result only in the
+  16th cycle after a start, and every new start clears the step.
+
+Leading-zero count
+~~~~~~~~~~~~~~~~~~
+
+The lane FMA was rebuilt with a 128-bit count over a 76-bit window, and the
+mutant of the first draw (a leaf of the old 64-bit tree) has no counterpart
+in the new one. The new draw has one mutant in the count, a ``zero`` output of
+a lane's tree stuck at 1, which ``backpressure`` caught. A leaf stuck at a
+leading zero is seen only when a sum's leading one falls on that leaf's upper
+bit in a lane, which the cases do not steer; it is not answered yet.
+
+Results of the draw
+~~~~~~~~~~~~~~~~~~~
+
+The draw on the RTL with the six-stage FMA, with the bench and cases above,
+caught 29 of 30 over all modules (97%) and 20 of 20 in control logic. The
+survivor is ``below_mask[13]`` stuck at 0 in the addend sticky bit of the
+conductance unit's FMA. It is equivalent there: every operation of that unit
+with a nonzero addend has ``b`` = 1.0, so the product has at most 24
+significant bits, and an addend whose bit 13 is shifted below the window still
+has its hidden bit inside it, which sets the same round and sticky bits. The
+same mutant in a lane FMA, where full products meet small addends, is not
+equivalent.
+
+Each new check was first seen to fail on its mutant, applied by hand to a
+scratch copy of the RTL (of the first integration for the three mutants, of
+the six-stage FMA for the bench change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - first failure
+   * - ``same[1][5]`` of wheel 3 at 0
+     - ``edge``
+     - ``edge step 0 channel 21 beat 1: got ...41a2cab0..., expected ...41a2cab6...``
+   * - ``wr_sel[0]`` at 1 without a push
+     - ``backpressure``
+     - ``prs_first 0 on beat 0 of a record``
+   * - test enable of result 2 inverted
+     - ``backpressure``
+     - ``converge step 0 channel 4 beat 0: got 406cf6ec..., expected 409c8280...``
+   * - ``sink_long_stalls`` left at 0 in the bench
+     - ``backpressure``
+     - ``0 long pressure stalls in 256 records``
+
+A sweep of every ``same`` and ``above`` node above the bit level of the
+wheel 3 comparator, each stuck at 0 and at 1 (124 copies), failed ``edge`` in
+every case.
+
+Coverage
+--------
+
+The coverage check of the sign-off command runs every bench run with
+Verilator line and branch coverage and needs 90% of each. ``make coverage``
+runs it alone. Code that parameters switch off and constant functions are not
+counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - lines
+     - branches
+     - not reached
+   * - first integration
+     - 99.2% (1,497 of 1,509)
+     - 98.5% (806 of 818)
+     - 12 points, listed below
+   * - six-stage FMA, with the changes above
+     - 99.7% (1,531 of 1,535)
+     - 99.6% (825 of 828)
+     - 3 points, all unreachable
+   * - the same, with the exclusions below
+     - 100% (1,528 of 1,528)
+     - 100% (824 of 824)
+     - none
+
+The holes of the first list and what closed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - closed by
+   * - ``chan_store`` waits in beat 0, 1 and 2 (three branches)
+     - long stalls in ``backpressure``
+   * - ``compl_unit`` sign cases 2'b11 and 2'b10
+     - negative probe curves in ``edge``
+   * - ``fma_pipe`` overflow
+     - MC capacitance 3e38 at 20 bar
+   * - ``recip_unit`` underflow
+     - MC capacitance 3e38 at 0 bar
+   * - ``rsqrt_unit`` NaN and infinity inputs
+     - NaN and infinite ``dp_lam``
+   * - ``chan_seq`` READY held by the store, ``chan_seq`` and ``chan_store``
+       default state
+     - unreachable, excluded
+
+Every module but ``chan_seq`` and ``chan_store`` is at 100% of its lines and
+branches. ``chan_seq`` misses two lines and two branches and ``chan_store`` two
+lines and one branch, all of them unreachable. Verilator also counts the
+lines of the conductance unit's functions (``halve``, ``add_zero`` and the
+decode helpers), which the sign-off count leaves out. For the zero and NaN
+cases of ``halve`` and ``add_zero``, ``edge`` has the turbulent inlet with
+``k`` = 0 and NaN and the NaN caliper pressure.
+
+The sign-off configuration excludes them with these reasons:
+
+* ``chan_seq``, the ``else`` of ``READY``: a lane enters ``READY`` at the
+  earliest 31 cycles after the store took its last channel (dispatch and the
+  29-pair load), while the store holds the lane's result port for 14 cycles
+  (13 reads and the state write).
+* ``chan_seq`` and ``chan_store``, ``default`` of the state ``case``: the
+  enumerations have six and five codes, reset sets a legal code and every
+  assignment is a named code.
+
 Results
 -------
 
-Run on the RTL of the first integration with Verilator 5.046, one run at a
-time on a shared machine, ``+period_ns=1.111``. Every run ends with
-``BENCH PASS``.
+Run on the RTL with the six-stage FMA with Verilator 5.046, one run at a
+time on a shared machine, ``+period_ns=1.111``, as the bench check builds it.
+Every run ends with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -212,42 +434,237 @@ time on a shared machine, ``+period_ns=1.111``. Every run ends with
      - simulated
      - wall time
    * - ``workload``
-     - 222 us
-     - 8.6 s
+     - 202 us
+     - 6.0 s
    * - ``converge``
-     - 226 us
+     - 209 us
      - 5.3 s
    * - ``edge``
-     - 226 us
+     - 222 us
      - 5.4 s
-   * - ``backpressure +seed=3``
-     - 99 us
-     - 2.2 s
+   * - ``backpressure``
+     - 119 us
+     - 3.0 s
    * - ``host``
-     - 77 us
-     - 1.7 s
+     - 83 us
+     - 2.5 s
    * - ``fabric``
      - 4 us
      - 0.2 s
    * - ``core_reset``
-     - 71 us
-     - 1.7 s
+     - 77 us
+     - 1.9 s
    * - ``ctl_reset``
-     - 75 us
-     - 2.7 s
-   * - ``reset_lengths +seed=5``
+     - 80 us
+     - 2.1 s
+   * - ``reset_lengths``
      - 47 us
-     - 1.1 s
+     - 1.3 s
    * - ``replay``
      - 0.6 us
      - 0.0 s
    * - total
-     -
-     - 28.7 s
+     - 1,044 us
+     - 27.7 s
 
-The workload gives ``FIGURE step_cycles 38852`` at three lanes, against the
-budget of 45,000 cycles. A host access takes 18 (write) to 20 (read) ``clk``
-cycles from its request to its response. The same runs also pass with every
-register and memory started at random values (Verilator ``--x-initial unique``,
-two seeds), and ``backpressure`` and ``reset_lengths`` pass with six further
-seeds. The unit bench passes on all 26,336 FMA and 20,868 reciprocal vectors.
+Under the sign-off command, with the coverage builds beside it on three
+cores, the same runs took 46 s of wall time. The workload gives ``FIGURE
+step_cycles 40268`` at three lanes, against the budget of 45,000 cycles. A
+host access takes 18 (write) to 20 (read) ``clk`` cycles from its request to
+its response. ``backpressure`` also passes with seeds 2 to 4 and ``edge`` with
+seed 2. The runs with random start values and further seeds were made on the
+RTL of the first integration and the earlier bench and have not been
+repeated. The unit bench passes on all 26,336 FMA and 20,868 reciprocal
+vectors.
+
+Project checks
+--------------
+
+Three scripts judge the targets that the sign-off command does not measure.
+Each ends with a ``FAIL`` line and a non-zero exit when its input is bad,
+missing or cannot be read, and prints ``NOT JUDGED`` for an item that the
+given stage cannot show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - script
+     - input
+     - judges
+   * - ``reset-xcheck``
+     - ``scripts/reset_xcheck.sh``
+     - RTL and ``build/flow/1_synth.v``
+     - no control output unknown after reset
+   * - ``conformance DB=... STAGE=...``
+     - ``scripts/conformance.tcl``
+     - placed, CTS or routed database
+     - manufacturability rules, SLVT share, outline
+   * - ``skew DB=...``
+     - ``scripts/clock_skew.tcl``
+     - CTS or routed database
+     - core skew at SS, TT and FF
+
+We left out what the command already judges: signal wires above M7
+(``routing``), legal placement and taps (``placement``), clock slew and the
+skew of the port registers (``clocks``). The starting utilization and the pin
+edges stay with ``scripts/check_floorplan.tcl`` in CI, because every stage
+after placement adds cells.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/xcheck/hms_tile_xcheck_tb.sv`` runs under Icarus (``iverilog -g2012``)
+from a state in which every flip-flop, latch and macro word is X. Every input
+is driven to a known value from time 0, with ``scan_en`` at 0. Both resets
+fall at time 0 and are released at their minimum lengths, ``rst_n`` after 12
+``clk`` edges and ``ctl_rst_n`` after 8 ``ctl_clk`` edges, with all three
+clocks running. After the release the bench makes one AXI4-Lite write and one
+read, so that the response outputs are also seen with their valids high, and
+runs 400 more ``clk`` cycles.
+
+The outputs are sampled on every ``clk`` falling edge. A group is judged from
+the third edge of its own reset (two synchronizer stages and the clearing
+edge), and every group once both resets have ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - outputs that must be 0 or 1
+     - judged only while
+   * - core
+     - ``cmd_ready``, ``prs_valid``, ``prs_first``, ``prs_last``, ``scan_out``
+     -
+   * - core data
+     - ``prs_data``
+     - ``prs_valid`` is 1
+   * - control
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``,
+       ``axi_arready``, ``axi_rvalid``, ``axi_rresp``
+     -
+   * - control data
+     - ``axi_rdata``
+     - ``axi_rvalid`` is 1
+   * - fabric
+     - ``fab_out``
+     - from the third ``fab_clk`` edge, with ``fab_in`` known
+
+``axi_bresp`` and ``axi_rresp`` are judged in every cycle, although the
+protocol qualifies them by their valids, because the slave resets them.
+``scan_out`` is tied low in the RTL and in the synthesized netlist. A stitched
+netlist drives it from the last flop of a chain, which need not be reset, so
+the check is not meant for the final netlist. No pressure beat appears in
+this run, so ``prs_data`` is never judged.
+
+The netlist run uses the kit's cell models. The kit ships Verilog for its RVT
+cells only, so the script makes LVT and SLVT copies under ``build/xcheck`` by
+renaming the modules, since the three flavours share one function. The macros
+use the models in ``macros/``.
+
+Both views pass: 448 ``clk`` cycles sampled, and the ID read returns
+``0x484D5303``. The RTL run takes 3 s and the netlist run 19 s, plus 12 s to
+build it. Run with ``XCHECK_PLUSARGS=+ctl_reset_cycles=0`` the control reset
+is never asserted and the check fails as it should:
+
+.. code-block:: text
+
+   FAIL axi_awready is X at 14.456 ns
+   ...
+   FAIL reset_xcheck rtl: an output was unknown after reset, or the run did not finish
+
+A missing netlist gives ``FAIL reset_xcheck synth: ... is missing``.
+
+Conformance report
+~~~~~~~~~~~~~~~~~~
+
+The script reads the database given by ``DB`` and writes its lines also to
+``build/conformance/NAME.rpt``. ``STAGE`` is ``placed``, ``cts`` or
+``routed``, taken from the file name when it is not given. It judges these
+items.
+
+* Outline: the core's west-east to north-south ratio within 2% of 2:1. Die,
+  core and utilization are printed.
+* Threshold mix: SLVT at most 32% of the logic cells, fill, decap and taps
+  left out. A cell of no known flavour fails.
+* Padding: every cell with five or more signal pins has a free site on each
+  side within its row. Fill and decap count as free, and a row end does not.
+* Reserved tracks: from the kit's M6 (horizontal) and M7 (vertical) tracks,
+  the last of every group of four counted from the kit's offset is reserved.
+  It must be absent from the routing grid, and no supply shape, via landing,
+  pin or (at ``routed``) signal wire may overlap its wire width.
+* Clock trunks (at ``routed``): the clock network is traced from ``clk``,
+  ``ctl_clk`` and ``fab_clk`` through buffers, inverters and clock gates. A
+  leaf net drives only register and macro clock pins, and a repeater that
+  drives nothing counts as a balancing load. Every other clock net is a trunk
+  net. Each trunk wire below M5 must lie within 1 um of one of the net's pins,
+  which leaves room for the router's access stack.
+
+The Tcl binding of the wire decoder does not return a patch's offsets, so a
+minimum-area patch is taken as a wire-width square at its point. Such patches
+extend along the track rather than across it, so a patch that reaches a
+reserved track is unlikely to be missed. The report counts the patches by
+layer.
+
+On the first detailed placement (``8_place_detail``) every judged item
+passes, and the two routed items are not judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - measured
+   * - core
+     - 312.66 by 156.33 um, ratio 2.000
+   * - utilization
+     - 53.5%
+   * - SLVT
+     - 11.4% (9,466 of 83,363 cells)
+   * - padding
+     - 39,078 cells, none without a free site
+   * - reserved tracks
+     - out of the grid on M6 and M7, none of 9,744 supply shapes and 661 pin
+       shapes on them
+   * - clock network
+     - 5 trunk nets, 434 leaf nets, 18,972 clock pins, before the tree
+
+To see it fail we ran it as ``routed`` on a copy of that database in which
+three padded cells were moved one site against their neighbours, 25,000 RVT
+cells were swapped to SLVT, the ``clk`` net was given a 10 um M2 wire and an
+M6 wire on a reserved track, and a VDD strap was laid on a reserved M7 track:
+
+.. code-block:: text
+
+   FAIL SLVT 41.3% of cells (LVT 23395, RVT 25502, SLVT 34466), at most 32%
+   FAIL 3 of 39078 cells with five or more signal pins lack a free site on a side: ...
+   FAIL 1 of 9745 supply shapes and via landings on M6 and M7 lie on reserved tracks
+   FAIL 1 signal nets with wires on reserved tracks, of 1 shapes on M6 and M7: clk
+   FAIL 4 of 5 clock trunk nets without wires: ctl_clk, fab_clk, net74, net205
+   FAIL 1 clock trunk nets with 10.02 um below M5 beyond pin access (0.00 um within 1.0 um of a pin): clk
+   conformance routed: 6 failed, 0 not judged at this stage
+
+Core skew
+~~~~~~~~~
+
+The specification's core skew is 80 ps over every ``clk`` sink, macros
+included, at every corner. ``make skew`` runs the script once for each of SS,
+TT and FF, in its own session with that corner's Liberty and the functional
+SDC, with clocks propagated. A routed database is extracted with the kit's
+RCX rules. A CTS database gets placement estimates, with M5's resistance and
+capacitance for the clock wires, since the trunks belong on M5 to M7. The
+sinks are traced as in the conformance report. The skew is the spread of the
+latest rising arrival over all sinks, derates included. The script also
+prints the spread from the earliest early arrival to the latest late one, and
+the skews of ``ctl_clk`` and ``fab_clk``, which have no limit.
+
+A database without a clock tree is a bad input, and the first detailed
+placement shows the check failing on it:
+
+.. code-block:: text
+
+   FAIL clk SS: skew 8602.1 ps over 18364 sinks (32 macro pins), latency 6626.8 to 15228.9 ps, at most 80 ps
+   clock_skew SS: 1 failed
+
+No CTS or routed database of the tile had been written when these checks
+were added, so the tree's skew and the two routed conformance items are not
+yet recorded.

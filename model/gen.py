@@ -10,7 +10,7 @@ from model import lane
 from model import sanity
 from model import schedule as scheduler
 from model import tile
-from model.channels import Channel, Commands, Raw, compliance_image, physical
+from model.channels import Channel, Commands, Raw, bits, compliance_image, physical
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / 'tests' / 'cases'
@@ -32,10 +32,19 @@ def write_lines(path, values, digits):
     path.write_text(''.join(f'{value:0{digits}x}\n' for value in values))
 
 
-def write_case(name, channels, fixed_pass, steps, rom):
+def write_case(name, channels, fixed_pass, steps, rom, curves=None):
     params = [channel.params() for channel in channels]
     state = [channel.state() for channel in channels]
     compliance = compliance_image(CURVES_LOADED)
+    curves_loaded = CURVES_LOADED
+    for curve, starts in sorted((curves or {}).items()):
+        if curve != curves_loaded:
+            raise AssertionError(f'{name}: curve {curve} does not follow the loaded ones')
+        for wheel, bank in enumerate(compliance):
+            for segment, start in enumerate(starts):
+                cap = (40.0 - 2.0 * segment) * (1.0 + 0.05 * wheel)
+                bank[16 * curve + segment] = (bits(cap) << 32) | bits(start)
+        curves_loaded += 1
     model = tile.Tile(params, state, compliance, rom)
     expect = []
     commands = []
@@ -50,7 +59,7 @@ def write_case(name, channels, fixed_pass, steps, rom):
 
     folder = CASES / name
     control = 1 | (fixed_pass << 1)
-    write_lines(folder / 'config.hex', [steps, fixed_pass, CURVES_LOADED, control], 8)
+    write_lines(folder / 'config.hex', [steps, fixed_pass, curves_loaded, control], 8)
     write_lines(folder / 'params.hex', [word for words in params for word in words], 8)
     halves = []
     for bank in compliance:
@@ -235,6 +244,120 @@ def pressurize_from_rest():
     return hold(channel, pump=[200, 200], pedal=[100, 100])
 
 
+def infinite_threshold():
+    """Every orifice is laminar, and rsqrt of infinity gives g = +0."""
+    channel = quiet(20.0)
+    channel.dp_lam = Raw(fp32.POS_INF)
+    channel.pressures = [60.0, 20.0, 30.0, 2.0, 55.0] * 2
+    channel.positions = [255, 0, 255, 255, 0, 0] * 2
+    return hold(channel)
+
+
+def nan_threshold():
+    channel = quiet(20.0)
+    channel.dp_lam = Raw(fp32.QNAN)
+    channel.positions = [255, 0, 255, 255, 0, 0] * 2
+    return hold(channel)
+
+
+def huge_capacitance(pressure):
+    """D_MC of circuit 0 is so large that its reciprocal flushes to zero; at a
+    pressure above 0 bar cap * pn overflows as well."""
+    channel = quiet(pressure)
+    channel.caps[0] = HUGE
+    channel.positions = [255, 0, 255, 255, 0, 0] * 2
+    return hold(channel)
+
+
+def turbulent_zero_and_nan_coefficients():
+    """Inlet A is turbulent in both circuits, with k = 0 in circuit 0 and a NaN
+    k in circuit 1, so that halving g meets a zero and a NaN."""
+    channel = quiet(20.0)
+    channel.pressures[4] = 30.0
+    channel.pressures[9] = 30.0
+    channel.k[2] = 0.0
+    channel.k[10] = Raw(fp32.QNAN)
+    channel.positions = [255, 0, 255, 255, 0, 0] * 2
+    return hold(channel)
+
+
+def nan_caliper_pressure():
+    channel = quiet(20.0)
+    channel.pressures[1] = Raw(fp32.QNAN)
+    channel.positions = [255, 0, 255, 255, 0, 0] * 2
+    return hold(channel)
+
+
+# COMPLIANCE PROBES
+# Segment 8 is the first probe of every search. Curves 4 and 5 start it at
+# patterns A and B, which are complements in bits 30:0, and curves 6 and 7 at
+# -A and -B. Curve 8 starts it at a tiny negative pressure (exponent field 1),
+# which is used where a raised exponent bit must make the magnitude larger:
+# from -A or -B that gives pressures of up to 3e37 bar, at which the caliper
+# capacitance no longer shows in the solved pressure. Every wheel meets 64
+# first comparisons: the start pressure itself
+# at +A and at -A, for each bit a pressure that differs from a start in that
+# bit alone and is smaller in magnitude, and for each bit a negative pressure
+# that differs in that bit alone and is larger in magnitude. Between them they
+# set and clear every node of the comparator tree of the magnitudes and every
+# input of the sign decision.
+PROBE_A = 0x42555555
+PROBE_B = 0x3DAAAAAA
+SIGN = 0x80000000
+NEGATIVE_ZERO = Raw(SIGN)
+HUGE = Raw(fp32.from_float(3.0e38))
+TINY = SIGN | 0x00C00000
+
+PROBE_CURVES = {
+    4: [0.0, 2.0, 5.0, 10.0, 15.0, 20.0, 30.0, 40.0, Raw(PROBE_A),
+        70.0, 90.0, 110.0, 135.0, 160.0, 190.0, 220.0],
+    5: [0.0, 0.001, 0.002, 0.005, 0.01, 0.02, 0.03, 0.05, Raw(PROBE_B),
+        0.1, 0.2, 0.5, 1.0, 2.0, 5.0, 10.0],
+    6: [-200.0, -150.0, -120.0, -100.0, -90.0, -80.0, -70.0, -60.0, Raw(SIGN | PROBE_A),
+        -40.0, -30.0, -20.0, -10.0, -5.0, NEGATIVE_ZERO, 0.0],
+    7: [-50.0, -20.0, -10.0, -5.0, -2.0, -1.0, -0.5, -0.2, Raw(SIGN | PROBE_B),
+        -0.05, -0.02, -0.01, NEGATIVE_ZERO, 0.0, 1.0, 10.0],
+    8: [-200.0, -100.0, -50.0, -20.0, -10.0, -5.0, -2.0, -1.0, Raw(TINY),
+        NEGATIVE_ZERO, 0.0, 1.0, 2.0, 5.0, 10.0, 20.0],
+}
+PROBE_SEGMENT = 8
+CALIPER_WORDS = (1, 2, 6, 7)
+
+
+def probe_comparisons():
+    """(curve, caliper pressure) of the 64 first comparisons."""
+    comparisons = [(4, Raw(PROBE_A)), (6, Raw(SIGN | PROBE_A))]
+    for bit in range(31):
+        curve = 4 if PROBE_A >> bit & 1 else 5
+        comparisons.append((curve, Raw(int(PROBE_CURVES[curve][PROBE_SEGMENT]) ^ (1 << bit))))
+    for bit in range(31):
+        curve = 7 if PROBE_A >> bit & 1 else 6
+        if bit > 23:
+            curve = 8
+        comparisons.append((curve, Raw(int(PROBE_CURVES[curve][PROBE_SEGMENT]) ^ (1 << bit))))
+    return comparisons
+
+
+def probe_channel(chosen):
+    channel = quiet(20.0)
+    channel.curves = [curve for curve, _ in chosen]
+    for word, (_, pressure) in zip(CALIPER_WORDS, chosen):
+        channel.pressures[word] = pressure
+    channel.positions = [255, 0, 255, 255, 0, 0] * 2
+    return hold(channel)
+
+
+def probe_builders():
+    """Channel k gives wheel w comparison k + 16 w, so every wheel meets all 64."""
+    comparisons = probe_comparisons()
+    count = len(comparisons)
+    builders = []
+    for index in range(count):
+        chosen = [comparisons[(index + 16 * wheel) % count] for wheel in range(4)]
+        builders.append((f'compliance probe {index}', lambda chosen=chosen: probe_channel(chosen)))
+    return tuple(builders)
+
+
 EDGE_DIRECTED = (
     ('all pressures equal, open valves', equal_pressures),
     ('at rest at 0 bar', lambda: hold(quiet())),
@@ -253,7 +376,13 @@ EDGE_DIRECTED = (
     ('zero pivot in step 0, recovers in step 1', singular_then_recovers),
     ('check valve linearized at reverse dp', reverse_check_valve),
     ('pressurized from 0 bar by pedal and pump', pressurize_from_rest),
-)
+    ('infinite dp_lam', infinite_threshold),
+    ('NaN dp_lam', nan_threshold),
+    ('huge MC capacitance at 0 bar', lambda: huge_capacitance(0.0)),
+    ('huge MC capacitance at 20 bar', lambda: huge_capacitance(20.0)),
+    ('turbulent inlet with k = 0 and k = NaN', turbulent_zero_and_nan_coefficients),
+    ('NaN caliper pressure', nan_caliper_pressure),
+) + probe_builders()
 
 
 def edge_channels():
@@ -306,6 +435,25 @@ def check_edge(channels, history):
     reverse = result('check valve linearized at reverse dp')
     expect(reverse.converged and reverse.passes == 2 and reverse.patterns == [0, 2, 2],
            f'reverse check valve opens and converges, patterns {reverse.patterns}')
+
+    for name in ('NaN dp_lam', 'huge MC capacitance at 20 bar', 'turbulent inlet with k = 0 and k = NaN',
+                 'NaN caliper pressure'):
+        for step in range(2):
+            expect(result(name, step).error and result(name, step).sticky, f'{name} step {step}')
+    for name in ('infinite dp_lam', 'huge MC capacitance at 0 bar'):
+        for step in range(2):
+            expect(not result(name, step).error, f'{name} step {step}')
+
+    # the probe curves are ordered by key, and each comparison falls as intended
+    for curve, starts in PROBE_CURVES.items():
+        keys = [fp32.key(bits(start)) for start in starts]
+        expect(keys == sorted(keys), f'curve {curve} is not ordered')
+    for curve, pressure in probe_comparisons():
+        start = int(PROBE_CURVES[curve][PROBE_SEGMENT])
+        smaller = (pressure & 0x7FFFFFFF) < (start & 0x7FFFFFFF)
+        expect(pressure == start or smaller == (curve in (4, 5)), f'curve {curve} probe {pressure:08x}')
+        stepped = fp32.key(start) <= fp32.key(pressure)
+        expect(stepped == (pressure == start or smaller == bool(start & SIGN)), f'curve {curve} probe {pressure:08x}')
 
     for step in range(2):
         rest = result('pressurized from 0 bar by pedal and pump', step)
@@ -440,7 +588,7 @@ def main():
     print('\n'.join(summary(history)))
 
     channels = edge_channels()
-    _, history = write_case('edge', channels, 0, 2, rom)
+    _, history = write_case('edge', channels, 0, 2, rom, PROBE_CURVES)
     names = check_edge(channels, history)
     print('edge:')
     print('\n'.join(summary(history)))

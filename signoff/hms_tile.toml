@@ -2,10 +2,14 @@ include = "signoff/hms_tile.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "ctl_clk"]]
 
+# The build folder, which make passes with -D build=$(BUILD)
+[vars]
+build = "build"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$build/flow/1_synth.v"
+odb = "$build/flow/final.odb"
+gds = "$build/flow/final.gds"
 
 # MACROS
 [[macro]]
@@ -91,6 +95,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after synthesis and the chains are stitched after placement"
 
+# Each scan chain that passes from one clock tree to another does so through
+# a negative-level lockup latch, placed by the stitching stage.
+[[allow]]
+what = "latch"
+names = ["scan*_lockup*"]
+reason = "scan lockup latches where a chain crosses from one clock tree to another"
+
 # POWER
 # The chip's bump map is not known yet. Bump sites are assumed on a 50 um
 # pitch for each rail, VSS 25 um east of VDD, each fed over 16 um of its M9
@@ -140,3 +151,19 @@ sources.VSS = [
     ["M9", 287.5, 67.0], ["M9", 287.5, 71.0], ["M9", 287.5, 75.0], ["M9", 287.5, 79.0], ["M9", 287.5, 83.0],
     ["M9", 287.5, 117.0], ["M9", 287.5, 121.0], ["M9", 287.5, 125.0], ["M9", 287.5, 129.0], ["M9", 287.5, 133.0],
 ]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "chan_seq"
+text = ["if (!(store_hold && store_lane == 3'(l))) begin"]
+reason = "a lane reaches READY at the earliest 31 cycles after the store took its last channel (dispatch and the 29-pair load), while the store holds the lane's result port for 14 cycles"
+
+[[coverage.exclude]]
+module = "chan_seq"
+text = ["default: begin"]
+reason = "lane_state_t has six codes; reset sets FREE and every assignment is a named code"
+
+[[coverage.exclude]]
+module = "chan_store"
+text = ["default: begin"]
+reason = "phase_t has five codes; reset sets IDLE and every assignment is a named code"

@@ -18,6 +18,8 @@ module hms_tile_tb;
   localparam int RESET_EDGES = 3;         // two synchronizer stages and the clearing edge
   localparam int HOST_TIMEOUT = 4000;     // ctl_clk cycles for one AXI4-Lite access
   localparam int SETTLE_WINDOW = 24;      // clk cycles in which the control side may still see a core reset
+  localparam int STALL_CYCLES = 1000;     // long enough for three more records to queue behind a stalled beat
+  localparam int THROTTLE_CYCLES = 400;   // longer than the mean time between records
 
   // CLOCKS AND RESETS
   real  period = 1.111;
@@ -96,6 +98,9 @@ module hms_tile_tb;
   // PRESSURE SINK
   int           sink_ready_pct = 100;
   bit           sink_hold = 1'b0;
+  bit           sink_long_stalls = 1'b0;
+  int           sink_stall_left = 0;
+  int           sink_stalls = 0;
   bit           sink_fixed = 1'b0;
   bit           sink_mode_check = 1'b1;
   int           sink_step = 0;
@@ -113,6 +118,7 @@ module hms_tile_tb;
   bit           sink_stalled = 1'b0;
   logic [129:0] sink_stalled_beat;
   bit           exact_channel [0:127];
+  bit           sink_failed [0:127];      // error flag of the channel's last record
   int           sink_exact_records = 0;
   int           sink_last_exact_channel = 0;
   int           except_step = -1;
@@ -715,6 +721,7 @@ module hms_tile_tb;
       sink_nonconv[step]++;
     if (error)
       sink_errors[step]++;
+    sink_failed[channel] = error;
     if (header[31:16] != sink_step[15:0])
       fail($sformatf("channel %0d: step number %0d in the header, expected %0d", channel, header[31:16],
                      sink_step));
@@ -756,6 +763,7 @@ module hms_tile_tb;
   endtask
 
   task automatic sink_accept(input logic first, input logic last, input logic [127:0] data, input int beat_edge);
+    int phase;
     sink_beats++;
     if (sink_realign) begin
       if (!first) begin
@@ -777,13 +785,35 @@ module hms_tile_tb;
       sink_beat = 0;
       sink_check_record(last, beat_edge);
     end
+
+    // Long stalls fill the egress FIFO. One that starts after beat 1 leaves
+    // beat 2 in the output register, so two whole records queue behind it and
+    // the store waits with beat 0 of the third. Stalling again after beat 1 of
+    // each following record keeps that alignment, so in the first 16 records of
+    // every 64 each record that reaches a full FIFO waits in the store with its
+    // beat 0. A stall that starts after beat 0 or 2 leaves the store waiting on
+    // beat 2 or 1.
+    if (sink_long_stalls) begin
+      phase = sink_total % 64;
+      if (phase < 16 && sink_beat == 2) begin
+        sink_stall_left = THROTTLE_CYCLES;
+        sink_stalls++;
+      end else if (phase == 40 && sink_beat == (sink_total / 64) % 2) begin
+        sink_stall_left = STALL_CYCLES;
+        sink_stalls++;
+      end
+    end
   endtask
 
   always @(negedge clk) begin
-    if (sink_hold && sink_beat != 0)
+    if (sink_stall_left > 0) begin
       prs_ready = 1'b0;
-    else
+      sink_stall_left--;
+    end else if (sink_hold && sink_beat != 0) begin
+      prs_ready = 1'b0;
+    end else begin
       prs_ready = $urandom_range(99) < sink_ready_pct;
+    end
   end
 
   task automatic wait_steps(input int steps, input int limit);
@@ -894,6 +924,9 @@ module hms_tile_tb;
              ($realtime - start) / 1000.0);
   endtask
 
+  // Words 10 to 15 are read for every channel. The pressures, which the records
+  // carry as well, are read for every fourth channel and for each channel whose
+  // last record had an error, because its state keeps the old pressures.
   task automatic check_state(input int stride, input int skip_channel);
     logic [31:0] data;
     int          wrong;
@@ -901,7 +934,7 @@ module hms_tile_tb;
     for (int channel = 0; channel < 128; channel += stride) begin
       if (channel == skip_channel || !exact_channel[channel])
         continue;
-      for (int word = 0; word < 16; word++) begin
+      for (int word = channel % 4 == 0 || sink_failed[channel] ? 0 : 10; word < 16; word++) begin
         read_ok(ADDR_STATE + 16'(64 * channel + 4 * word), data);
         if (data !== case_final[channel * 16 + word]) begin
           wrong++;
@@ -978,6 +1011,7 @@ module hms_tile_tb;
     load_images(4);
     source_valid_pct = 20 + $urandom_range(60);
     sink_ready_pct = 20 + $urandom_range(60);
+    sink_long_stalls = 1'b1;
     $display("command valid %0d%%, pressure ready %0d%%", source_valid_pct, sink_ready_pct);
     for (int step = 0; step < case_steps; step++) begin
       sink_case_step[step] = step;
@@ -987,6 +1021,9 @@ module hms_tile_tb;
     write_ok(ADDR_CTRL, ctrl);
     wait_steps(case_steps, 200000);
     wait_source_empty(100);
+    $display("%0d long pressure stalls", sink_stalls);
+    if (sink_stalls < sink_total / 4)
+      fail($sformatf("%0d long pressure stalls in %0d records", sink_stalls, sink_total));
     poll_step_count(case_steps);
     check_last_step(case_steps - 1);
     read_expect(ADDR_FRAME_ERR, 32'h0, 32'h1, "FRAME_ERR after a stalled stream");
