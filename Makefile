@@ -51,7 +51,7 @@ $(STAGES)/6_pdn.odb: flow/pdn.tcl $(SETTINGS) $(RULES) $(STAGES)/5_pins.odb
 $(STAGES)/7_place_global.odb: flow/place_global.tcl $(SETTINGS) $(RULES) $(SDC) $(STAGES)/6_pdn.odb
 	$(OPENROAD) flow/place_global.tcl > $(STAGES)/7_place_global.log 2>&1 || (tail -20 $(STAGES)/7_place_global.log; exit 1)
 
-$(STAGES)/8_place_detail.odb: flow/place_detail.tcl $(SETTINGS) $(RULES) $(SDC) $(STAGES)/7_place_global.odb
+$(STAGES)/8_place_detail.odb: flow/place_detail.tcl $(SETTINGS) $(RULES) $(SDC) $(STAGES)/7_stitch.odb
 	$(OPENROAD) flow/place_detail.tcl > $(STAGES)/8_place_detail.log 2>&1 || (tail -20 $(STAGES)/8_place_detail.log; exit 1)
 
 $(STAGES)/report_placed.txt: flow/report_placed.tcl $(SETTINGS) $(SDC) $(STAGES)/8_place_detail.odb

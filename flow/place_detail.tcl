@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage 7_place_global
+load_stage 7_stitch
 source flow/rules.tcl
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use

@@ -34,3 +34,11 @@ that decided something has its own record beside this file.
      - 0 (global route)
      - not run
      - 14,703
+   * - scan-stitch-1
+     - scan stitching and shift simulation
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
