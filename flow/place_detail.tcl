@@ -9,6 +9,11 @@ read_sdc constraints/func.sdc
 # shift paths get repaired with the functional ones.
 unset_case_analysis [get_ports scan_en]
 
+# With scan_en free, the chains' lockup latches join fab_clk to the core
+# clocks. Those paths shift only in shift mode, at 10 ns, and the fabric
+# clock is asynchronous in functional mode, so the flow does not time them.
+set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
+
 # ELECTRICAL REPAIR
 # Slew, capacitance, fanout and long wires, on placement estimates.
 estimate_parasitics -placement
