@@ -23,6 +23,17 @@ Both resets are asynchronous at the pins and synchronized inside. Hold
 ``rst_n`` low for at least 12 ``clk`` cycles and ``ctl_rst_n`` for at least 8
 ``ctl_clk`` cycles, with the clocks running. Either may be asserted alone.
 
+Scan
+----
+
+The flow stitches every flip-flop into eight chains of 2,491 flops, from
+``scan_in[k]`` to ``scan_out[k]`` (run trial-route-1). Shift with
+``scan_en`` high, both resets held inactive and the three clocks in phase
+(the ``shift`` mode, 10 ns). Every flop has an inverting output, so each chain
+of 2,491 flops delivers its data inverted. Three chains pass
+from the ``clk`` tree into the ``ctl_clk`` or ``fab_clk`` tree through a
+lockup latch. Capture patterns are not part of the tile's deliverables yet.
+
 Power
 -----
 

@@ -42,3 +42,11 @@ that decided something has its own record beside this file.
      - not run
      - not run
      - not read
+   * - route-1
+     - clock trees; global route stopped with overflow
+     - -215.2 (after the tree)
+     - -54,800
+     - +7.2 (FF, placement parasitics)
+     - not reached
+     - not run
+     - not read

@@ -1,0 +1,137 @@
+source flow/settings.tcl
+source flow/corners.tcl
+load_stage_corners 8_place_detail {SS FF}
+source flow/rules.tcl
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The trunks are routed on M5 to M7, which have about a third of the
+# resistance that the platform assumes for clock wires.
+set_wire_rc -clock -layer M5
+
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+# The chains join fab_clk to the core clocks only while they shift.
+set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
+
+# CLOCK PORT BUFFERS
+# Placement buffers every port with a BUFx2, which on a clock port drove the
+# root buffer with a 125 ps slew and added 140 ps of latency. The clock port
+# buffers get the drive of the tree instead.
+foreach clock {clk ctl_clk fab_clk} {
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            error "$clock port drives [$inst getName], not a port buffer"
+        }
+        $inst swapMaster [$db findMaster BUFx16f_ASAP7_75t_L]
+    }
+}
+
+# MACRO CLOCK GATES
+# Each macro clock pin is driven by an ICGx5 in its bank wrapper. The RVT
+# gate gave 63 to 68 ps of slew at SS on the 25 fF pin, the LVT one at most
+# 56 ps, so the gates that drive a macro take the LVT cell.
+set macro_gates 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            set gate [$driver getInst]
+            if {[$driver isOutputSignal] && [string match ICGx5_* [[$gate getMaster] getName]]} {
+                $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+                incr macro_gates
+            }
+        }
+    }
+}
+puts "macro clock gates $macro_gates"
+
+# TREES
+# The builder puts every clock gate on a tree of its own, apart from the
+# registers, and balances the two by the gates' insertion delays. Small
+# clusters of gates keep those delays alike: the default of four gates over
+# 168 um spread the core clock over 95 ps at SS, and this over 70 ps.
+# The macro clock pins stay on their nets. Each hangs on its own gate in the
+# wrapper. Taking the pins off during the tree left those gates without load,
+# and the macros then came out from 90 ps before the earliest register to
+# 390 ps after the latest.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -buf_list BUFx12_ASAP7_75t_L \
+    -macro_clustering_size 4 -macro_clustering_max_diameter 20
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CONTROL CLOCK DELAY
+# ctl_clk and clk are timed as one synchronous system, but the builder
+# balances each tree alone, and the 96 control registers were clocked 260 ps
+# before the core registers at SS. The host crossings then missed hold by up
+# to 200 ps. Buffers at the control tree's root bring its mean arrival to
+# within one buffer of the core clock's.
+set port_buffer [[lindex [[[$block findBTerm ctl_clk] getNet] getITerms] 0] getInst]
+foreach iterm [$port_buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set control_root [$iterm getNet]
+    }
+}
+set delay_buffers 0
+
+proc control_lag {} {
+    estimate_parasitics -placement
+    return [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival ctl_clk SS]}]
+}
+
+proc add_control_delay {count} {
+    global control_root port_buffer delay_buffers
+    set location [lmap coordinate [$port_buffer getLocation] {ord::dbu_to_microns $coordinate}]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$control_root getName] \
+            -buffer_name ctl_clk_delay_$delay_buffers -net_name ctl_clk_delay -location $location
+        incr delay_buffers
+    }
+}
+
+# One buffer measures the step, and the rest are added at once.
+set lag [control_lag]
+add_control_delay 1
+set step [expr {$lag - [control_lag]}]
+add_control_delay [expr {max(0, round($lag / $step) - 1)}]
+puts [format "ctl_clk delay: %d buffers of %.1f ps, %.1f ps before clk at SS, was %.1f ps" \
+    $delay_buffers $step [control_lag] $lag]
+detailed_placement
+
+# BUDGETS ON THE TREE
+# The port delays now count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+# The chains join fab_clk to the core clocks only while they shift.
+set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup at SS, hold at both corners. Setup repair stops after 300
+# iterations: on the first placement, whose misses lay in the RTL, an
+# unbounded pass took the worst slack from -313 to -244 ps within 100
+# iterations and then gained about 5 ns of TNS for every 100 more. The hold
+# margin covers the few picoseconds that extracted and flat timing read worse.
+repair_timing -setup -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+source flow/stage_report.tcl
+
+write_db $stage_dir/9_cts.odb

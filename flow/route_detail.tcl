@@ -1,0 +1,43 @@
+source flow/settings.tcl
+load_stage 10_route_global
+source flow/rules.tcl
+
+# ROUTE
+# The router follows the global guides, which keep the clock trunks on M5
+# to M7, and the track grid, which leaves out the reserved tracks.
+set drc_report $stage_dir/11_route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
+    -drc_report_iter_step 10 -verbose 1
+
+# ANTENNAS
+# Nothing is expected with the kit's rules; a repair costs another route.
+if {[check_antennas]} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    check_antennas
+}
+
+# CHECKS
+# The router leaves every wire ROUTED. FIXED wires would be taken as
+# untouchable by any later ECO route, so none may be left.
+set block [ord::get_db_block]
+set fixed 0
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[$net getWireType] eq "FIXED"} {
+        incr fixed
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+set markers [regexp -all -line {^violation type} [read [open $drc_report]]]
+puts "route: $markers violations, $unrouted unrouted nets, $fixed nets with FIXED wires"
+if {$fixed || $unrouted} {
+    error "$unrouted unrouted nets and $fixed nets with FIXED wires"
+}
+
+write_db $stage_dir/11_route_detail.odb

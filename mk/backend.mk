@@ -1,0 +1,65 @@
+# BACKEND
+# Clock trees, routing, the final database and GDS, and the hand-off views.
+CORNERS_TCL := flow/corners.tcl
+STAGE_REPORT := flow/stage_report.tcl
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+# Kit files for streaming, in the three threshold flavours of settings.tcl.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_FLAVOURS := L R SL
+KIT_MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+STREAM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,$(KIT_FLAVOURS),$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(KIT_MACROS),$(KIT)/lef/$(macro).lef)
+STREAM_GDS := $(foreach flavour,$(KIT_FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+.PHONY: cts route final views
+
+cts: $(STAGES)/9_cts.odb
+route: $(STAGES)/11_route_detail.odb
+final: $(STAGES)/final.gds
+views: $(VIEWS)/hms_tile.gds $(VIEWS)/hms_tile.lef $(VIEWS)/hms_tile.v $(VIEWS)/hms_tile.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef $(VIEWS)/hms_tile_$(corner).lib)
+
+# STAGES
+$(STAGES)/9_cts.odb: flow/cts.tcl $(SETTINGS) $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/8_place_detail.odb
+	$(OPENROAD) flow/cts.tcl > $(STAGES)/9_cts.log 2>&1 || (tail -20 $(STAGES)/9_cts.log; exit 1)
+
+$(STAGES)/10_route_global.odb: flow/route_global.tcl $(SETTINGS) $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/9_cts.odb
+	$(OPENROAD) flow/route_global.tcl > $(STAGES)/10_route_global.log 2>&1 || (tail -20 $(STAGES)/10_route_global.log; exit 1)
+
+$(STAGES)/11_route_detail.odb: flow/route_detail.tcl $(SETTINGS) $(RULES) $(STAGES)/10_route_global.odb
+	$(OPENROAD) flow/route_detail.tcl > $(STAGES)/11_route_detail.log 2>&1 || (tail -20 $(STAGES)/11_route_detail.log; exit 1)
+
+$(STAGES)/final.odb: flow/finish.tcl $(SETTINGS) $(STAGES)/11_route_detail.odb
+	$(OPENROAD) flow/finish.tcl > $(STAGES)/final.log 2>&1 || (tail -20 $(STAGES)/final.log; exit 1)
+
+$(STAGES)/final.def: $(STAGES)/final.odb
+
+# GDS
+# The fakeram and fakeregfile macros have no layout in the kit, so they stay
+# empty cells, black boxes to the decks.
+$(STAGES)/final.gds: flow/stream_gds.py $(STAGES)/final.def
+	klayout -zz -r flow/stream_gds.py -rd top=hms_tile -rd def_file=$(STAGES)/final.def \
+		-rd lyt=$(KIT)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" \
+		-rd blackboxes='^fake(ram|regfile)_' -rd out=$@.part > $(STAGES)/final_gds.log 2>&1 \
+		|| (tail -20 $(STAGES)/final_gds.log; exit 1)
+	mv $@.part $@
+
+# VIEWS
+# The abstract, netlist, parasitics and SDC come from one session, and each
+# corner's Liberty from a session of its own.
+$(VIEWS)/hms_tile.gds: $(STAGES)/final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/hms_tile.lef: flow/views.tcl flow/no_drivers.tcl $(SETTINGS) $(SDC) $(STAGES)/final.odb
+	mkdir -p $(VIEWS)
+	$(OPENROAD) flow/views.tcl > $(VIEWS)/views.log 2>&1 || (tail -20 $(VIEWS)/views.log; exit 1)
+	! grep -q set_driving_cell $(VIEWS)/hms_tile.sdc
+
+$(VIEWS)/hms_tile.v $(VIEWS)/hms_tile.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef): $(VIEWS)/hms_tile.lef
+
+$(VIEWS)/hms_tile_%.lib: flow/view_liberty.tcl flow/no_drivers.tcl $(CORNERS_TCL) $(SETTINGS) $(SDC) $(VIEWS)/hms_tile_%.spef
+	CORNER=$* $(OPENROAD) flow/view_liberty.tcl > $(VIEWS)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS)/liberty_$*.log; exit 1)
