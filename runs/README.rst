@@ -50,3 +50,11 @@ that decided something has its own record beside this file.
      - not reached
      - not run
      - not read
+   * - trial-route-1
+     - clock trees on the stitched design; global route stopped with overflow
+     - -0.2 (after the tree)
+     - not read
+     - -46.6 (FF, placement parasitics)
+     - not reached (0 with clock nets on M2 to M7)
+     - not run
+     - not read
