@@ -50,8 +50,10 @@ Global route
 
 With every clock net held to M5 to M7, as the stage script does, the router
 was still removing overflow at extra iteration 11 after 20 minutes, and the
-run was stopped. The same database routed with clock nets allowed on M2 to
-M7 ended without overflow after 12 extra iterations in 12.4 minutes. ::
+run was stopped. The same database routed in a session without the clock
+constraints, where the router found no clock net and so routed every net,
+the clock nets included, on M2 to M7, ended without overflow after 12 extra
+iterations in 12.4 minutes. ::
 
     M6             1058565        379149           35.82%             0 /  0 /  0
     Total          8400486       2318262           27.60%             0 /  0 /  0
@@ -60,6 +62,10 @@ M7 ended without overflow after 12 extra iterations in 12.4 minutes. ::
 So the restriction is the cause, and it is stricter than the rule, which
 asks for the trunk nets on M5 to M7 and leaves the leaf nets to the
 registers and macros free. The next run must hold only the trunk nets there.
+The router takes its clock nets from the timing graph, and a try that marked
+the 612 nets ending on register and macro clock pins as signal nets still
+found all 3,546 clock nets, so the layer range has to be set per net in
+another way.
 
 Next fixes
 ----------
