@@ -34,6 +34,24 @@ foreach clock {clk ctl_clk fab_clk} {
 # Each macro clock pin is driven by an ICGx5 in its bank wrapper. The RVT
 # gate gave 63 to 68 ps of slew at SS on the 25 fF pin, the LVT one at most
 # 56 ps, so the gates that drive a macro take the LVT cell.
+# The placer left the gates of the outer parameter banks up to 60 um from
+# their macros, where the pin's slew reached 87 ps, so each gate is moved to
+# the macro's edge beside the pin that it drives.
+proc place_beside_pin {gate macro iterm} {
+    set pin [$iterm getBBox]
+    set outline [$macro getBBox]
+    set width [[$gate getMaster] getWidth]
+    set clearance [ord::microns_to_dbu 1.5]
+    if {[$pin xCenter] - [$outline xMin] < [$outline xMax] - [$pin xCenter]} {
+        set x [expr {[$outline xMin] - $clearance - $width}]
+    } else {
+        set x [expr {[$outline xMax] + $clearance}]
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    $gate setLocation $x [$pin yCenter]
+}
+
 set macro_gates 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -48,12 +66,14 @@ foreach inst [$block getInsts] {
             set gate [$driver getInst]
             if {[$driver isOutputSignal] && [string match ICGx5_* [[$gate getMaster] getName]]} {
                 $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+                place_beside_pin $gate $inst $iterm
                 incr macro_gates
             }
         }
     }
 }
 puts "macro clock gates $macro_gates"
+detailed_placement
 
 # TREES
 # The builder puts every clock gate on a tree of its own, apart from the
@@ -124,8 +144,14 @@ estimate_parasitics -placement
 # unbounded pass took the worst slack from -313 to -244 ps within 100
 # iterations and then gained about 5 ns of TNS for every 100 more. The hold
 # margin covers the few picoseconds that extracted and flat timing read worse.
+# Nearly every scan input needs delay after its neighbour's output, and with
+# buffers alone and a 10 ps margin the first tree on the stitched design took
+# 13,236 of them, 11,579 on scan inputs. The kit's hold cells, barred for
+# other use, give three to four times a small buffer's delay.
 repair_timing -setup -max_iterations 300 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
