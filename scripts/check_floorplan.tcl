@@ -156,9 +156,22 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] in {M8 M9}} {
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        set layers {}
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set layers [list [$decoder getLayer]]
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            set layers [list [[$decoder getTechVia] getTopLayer]]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            set layers [list [[$decoder getVia] getTopLayer]]
+        }
+        foreach layer $layers {
+            if {[$layer getName] in {M8 M9}} {
                 incr high_signal
             }
         }
@@ -247,19 +260,26 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 result [expr {$on_reserved == 0}] "$on_reserved power shapes on reserved M6 and M7 tracks"
 
 # SCAN
-# Every flop is a scan flop whose enable comes from scan_en.
+# Every flop is a scan flop whose enable comes from scan_en. The only latches
+# are the chains' lockup latches.
+# Placement buffers scan_en as a tree, which is followed to its leaves.
 set scan_en_nets [list [[$block findBTerm scan_en] getNet]]
-foreach iterm [[lindex $scan_en_nets 0] getITerms] {
-    if {[[$iterm getInst] getMaster] ne "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend scan_en_nets [[[$iterm getInst] findITerm Y] getNet]
+for {set index 0} {$index < [llength $scan_en_nets]} {incr index} {
+    foreach iterm [[lindex $scan_en_nets $index] getITerms] {
+        if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend scan_en_nets [[[$iterm getInst] findITerm Y] getNet]
+        }
     }
 }
 set plain 0
 set scan 0
 set loose 0
+set lockups 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL)} $master]} {
+    if {[string match DLL* $master] && [string match scan*_lockup* [$inst getName]]} {
+        incr lockups
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
         incr plain
     } elseif {[string match SDFH* $master]} {
         incr scan
@@ -268,7 +288,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-result [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain other flops or latches"
+result [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $lockups lockup latches, $plain other flops or latches"
 result [expr {$loose == 0}] "$loose scan flops with SE not on scan_en"
 
 if {$failures} {
