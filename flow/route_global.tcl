@@ -12,8 +12,25 @@ set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
 
 # LAYERS
 # Signals on M2 to M7 (pin access reaches M1), the clock trunks on M5 to M7.
-# The reserved M6 and M7 tracks are already out of the track grid.
+# The router holds only clock nets without a register clock pin to the clock
+# layers, which are the trunk nets of the rule. The reserved M6 and M7 tracks
+# are already out of the track grid.
 set_routing_layers -signal M2-M7 -clock $clock_trunk_layers
+
+# CLOCK SPACING
+# The tree builder gives 848 of its nets double spacing. With that spacing,
+# global route had not removed the overflow in the lane register files after
+# 20 minutes, and without it routed clean in under six, so the clock nets
+# take the default rule.
+set block [ord::get_db_block]
+set spaced_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr spaced_nets
+    }
+}
+puts "default rule restored on $spaced_nets clock nets"
 
 # No layer adjustment: the stock 0.25 on M2 to M7 left overflow after 33 of
 # the router's 50 extra iterations (35 minutes), where the placement with no
@@ -31,9 +48,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_design.rpt
 estimate_parasitics -global_routing
 
-# Setup repair is bounded as after the tree.
+# Setup repair is bounded, and hold repair has the kit's hold cells, as after
+# the tree.
 repair_timing -setup -max_iterations 300 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_timing.rpt
