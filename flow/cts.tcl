@@ -73,6 +73,23 @@ foreach inst [$block getInsts] {
     }
 }
 puts "macro clock gates $macro_gates"
+
+# REGISTER CLOCK GATES
+# The single-drive RVT gate of a 32-bit register drove its subtree's first
+# buffer with 145 ps of slew and 72 ps of delay at SS, and the builder then
+# delayed the ungated registers by ten buffers to match. LVT gates, and the
+# three-drive cell for the single-drive ones, took the mean latency at SS
+# from 518 to 411 ps and the spread from 121 to 83 ps.
+set register_gates 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICGx([0-9]+)_ASAP7_75t_R$} $master -> drive]} {
+        set drive [expr {$drive == 1 ? 3 : $drive}]
+        $inst swapMaster [$db findMaster ICGx${drive}_ASAP7_75t_L]
+        incr register_gates
+    }
+}
+puts "register clock gates $register_gates"
 detailed_placement
 
 # TREES
