@@ -72,9 +72,13 @@ if {$antenna_nets} {
 # FILL
 # Filler and decap cells go in before detailed routing, so that the router
 # sees them and every row is filled.
+# Each threshold flavour has its own implant layer, so every gap is filled
+# with cells of its neighbours' flavour.
 set fillers {}
-foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${size}_ASAP7_75t_R
+foreach vt $vt_flavours {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${size}_ASAP7_75t_[dict get $vt_tags $vt]
+    }
 }
 filler_placement $fillers
 check_placement -verbose
