@@ -19,7 +19,7 @@ vectors:
 	python3 -m model.emit
 
 test:
-	signoff run signoff/hms_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/hms_tile.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 	sh tests/run_units.sh
 
 # FLOW
