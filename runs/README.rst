@@ -58,3 +58,11 @@ that decided something has its own record beside this file.
      - not reached (0 with clock nets on M2 to M7)
      - not run
      - not read
+   * - release-1
+     - global route and its repairs; stopped at filler placement
+     - -57.5 (global-route parasitics)
+     - -643.7
+     - -32.6 (one scan input)
+     - 0
+     - not run
+     - not read
