@@ -1,8 +1,17 @@
-# LAYOUT PICTURE
-# runs/layout_placed.png is made by this rule from the placed database.
-.PHONY: picture
+# LAYOUT PICTURES
+# runs/layout_placed.png and runs/layout_routed.png are made by these rules
+# from the placed and the final database.
+.PHONY: picture picture-routed
 
-picture: $(STAGES)/8_place_detail.odb flow/picture.tcl
-	DB=$(STAGES)/8_place_detail.odb PICTURE=$(STAGES)/layout_placed.png \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(STAGES)/picture.log 2>&1
-	convert $(STAGES)/layout_placed.png -resize 1100x -colors 64 runs/layout_placed.png
+picture: $(STAGES)/layout_placed.png
+	convert $< -resize 1100x -colors 64 runs/layout_placed.png
+
+picture-routed: $(STAGES)/layout_routed.png
+	convert $< -resize 1100x -colors 64 runs/layout_routed.png
+
+$(STAGES)/layout_placed.png: $(STAGES)/8_place_detail.odb
+$(STAGES)/layout_routed.png: $(STAGES)/final.odb
+
+$(STAGES)/layout_%.png: flow/picture.tcl
+	DB=$(filter %.odb,$^) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(STAGES)/picture_$*.log 2>&1
