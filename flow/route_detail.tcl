@@ -6,14 +6,14 @@ source flow/rules.tcl
 # The router follows the global guides, which keep the clock trunks on M5
 # to M7, and the track grid, which leaves out the reserved tracks.
 set drc_report $stage_dir/11_route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
-    -drc_report_iter_step 10 -verbose 1
+set_routing_layers -signal M2-M7 -clock $clock_trunk_layers
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
 
 # ANTENNAS
 # Nothing is expected with the kit's rules; a repair costs another route.
 if {[check_antennas]} {
     repair_antennas -jumper_only
-    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1
     check_antennas
 }
 
