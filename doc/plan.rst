@@ -638,6 +638,15 @@ the core at 52% starting utilization is 316.4 by 158.2 um (50,067 um2) and
 the die, with its 2.16 um margin, 320.8 by 162.5 um. The first plan expected
 about 271 by 135 um.
 
+The RTL is frozen as it stood at commit c6c0f21, after the first pass
+through scan stitching, the clock trees and global routing (runs release-1
+and release-2). The misses that pass reported lie in the clock tree, the
+mapping of the FMA's adder and hold repair on scan inputs, not in the RTL,
+so the freeze changes nothing in it. The die stays at 320.8 by 162.5 um
+(core 316.4 by 158.2 um), which is what the 52% starting utilization gives
+for the frozen netlist. From here on an RTL change needs a reason from a
+report, a review or a failing test, and coverage runs in CI.
+
 Floorplan
 ---------
 

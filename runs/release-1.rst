@@ -15,7 +15,9 @@ gate is moved beside the macro pin that it drives before the tree is built,
 and hold repair may use the kit's hold cells (``HB1xp67`` to ``HB4xp67``,
 otherwise barred) with a 5 ps margin instead of 10. On trial-route-1, 11,579
 of the 13,236 hold buffers sat on scan inputs, where nearly every chain hop
-needs delay.
+needs delay. The repair's own summary line counts only its last pass
+(``Inserted 2049 hold buffers``), so the buffers are counted in the
+database.
 
 .. list-table::
    :header-rows: 1
@@ -23,9 +25,9 @@ needs delay.
    * - figure, placement parasitics
      - trial-route-1
      - release-1
-   * - hold buffers after the tree
+   * - hold buffers after the tree, counted in the database
      - 13,236
-     - 2,049
+     - 10,005 (9,944 of them hold cells)
    * - hold slack, SS / FF
      - -42.6 / -46.6 ps
      - +4.0 / -8.6 ps
