@@ -82,7 +82,9 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - medium
      - Every macro clock pin is gated by its port's access enable with an
        ``ICGx5``.
-     - sign-off power and drop on the workload; clock slew at macro pins
+     - clock slew at macro pins, 54.1 ps worst at SS on global-route
+       parasitics (run release-2); sign-off power and drop on the workload
+       wait for a routed tile
    * - R10
      - Scan flops and padding put the first core at 53 to 56% utilization.
      - medium
@@ -94,7 +96,10 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - medium
      - Only control and valid registers are reset; macro clocks may arrive
        early; ``NUM_LANES`` set on the predicted placed count.
-     - cell counts at synthesis and placement in the runs table
+     - cell counts at synthesis and placement in the runs table; hold cells
+       counted in the database, 7,708 after the tree and 9,677 after global
+       route, with 98,936 cells (run release-2); cells after detailed routing
+       wait for a routed tile
    * - S1
      - The nodal model had no pump flow or pedal input, so a channel at 0 bar
        stays at 0 bar whatever the commands say.

@@ -27,7 +27,7 @@ Scan
 ----
 
 The flow stitches every flip-flop into eight chains of 2,491 flops, from
-``scan_in[k]`` to ``scan_out[k]`` (run trial-route-1). Shift with
+``scan_in[k]`` to ``scan_out[k]`` (runs trial-route-1 and release-2). Shift with
 ``scan_en`` high, both resets held inactive and the three clocks in phase
 (the ``shift`` mode, 10 ns). Every flop has an inverting output, so each chain
 of 2,491 flops delivers its data inverted. Three chains pass
