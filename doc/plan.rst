@@ -656,8 +656,11 @@ logic rows above and below. The front end sits in the centre of the band; the
 lanes take the four corners beside it. Streams and the core clock enter on the
 north edge, AXI4-Lite and scan on the south edge, ``fab_clk`` and ``fab_in``
 on the west edge and ``fab_out`` on the east edge. The two fabric stages stand
-near one and two thirds of the width. Utilization means standard-cell plus
-macro area over core area and starts at 52%.
+in the channels near one and two thirds of the width. Each fabric bit keeps
+one M6 track across the tile. Its pins lie on that track and both stage
+registers in the row nearest to it, so the 256 bits are spread over about
+66 um of the band's height and every segment runs straight. Utilization
+means standard-cell plus macro area over core area and starts at 52%.
 
 Unit interfaces
 ---------------

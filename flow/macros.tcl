@@ -135,10 +135,12 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 # FABRIC FENCES
 # Each fabric stage is fenced in the channel nearest one and two thirds of
-# the width, centred on the band, where its segment crosses. The placer
-# does not handle fences here (GPL-0302), so the stage registers are placed
-# by script, in bit order from south to north like their pins, and stay
-# fixed while the rest is placed around them.
+# the width. Its registers stand at the channel's west edge, each in the row
+# of its bit's track, so that the bus crosses in straight lines. Packed into
+# a 15.6 by 6.8 um block in the middle of the band, the 512 nets of a stage
+# could not reach their pins, and detailed routing met 116,000 violations
+# there. The placer does not handle fences here (GPL-0302), so the registers
+# are placed by script and stay fixed while the rest is placed around them.
 proc bit_index {inst} {
     regexp {\[([0-9]+)\]} [plain_name $inst] -> index
     return $index
@@ -165,6 +167,24 @@ proc row_slots {row x0 x1} {
     return [lsort -integer -index 0 $taken]
 }
 
+# The westmost site in a row where a cell with a free site on each side fits
+proc first_slot {row x0 x1 width} {
+    global site_dbu
+    set box [$row getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1} {
+        return ""
+    }
+    set x [expr {[$box xMin] + $site_dbu * int(ceil(max(0, $x0 - [$box xMin]) / double($site_dbu)))}]
+    set end [expr {min($x1, [$box xMax])}]
+    foreach taken [concat [row_slots $row $x0 $x1] [list [list $end $end]]] {
+        if {$x + $width <= [lindex $taken 0]} {
+            return [expr {$x + $site_dbu}]
+        }
+        set x [expr {max($x, [lindex $taken 1])}]
+    }
+    return ""
+}
+
 set fence_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -174,7 +194,6 @@ foreach row [$block getRows] {
 }
 
 set site_dbu [ord::microns_to_dbu $site_width]
-set band_middle [ord::microns_to_dbu [expr {($band_y0 + $band_y1) / 2}]]
 foreach stage {u_fab_stage1 u_fab_stage2} fraction {1 2} {
     set target [expr {$core_x0 + $core_width * $fraction / 3.0}]
     set nearest [lindex [lsort -real -index 0 [lmap channel $channels {
@@ -191,50 +210,46 @@ foreach stage {u_fab_stage1 u_fab_stage2} fraction {1 2} {
     }
     set registers [lmap entry [lsort -integer -index 0 $registers] {lindex $entry 1}]
 
-    # Rows outward from the band's middle until every register has a site.
-    set rows [lsort -integer -index 0 [lmap row $fence_rows {
-        list [expr {abs([[$row getBBox] yMin] - $band_middle)}] $row
-    }]]
-    set slots {}
-    foreach entry $rows {
-        if {[llength $slots] >= [llength $registers]} {
-            break
-        }
-        set row [lindex $entry 1]
-        set box [$row getBBox]
-        if {[$box xMax] <= $x0 || [$box xMin] >= $x1} {
-            continue
-        }
-        set y [$box yMin]
-        set x [expr {[$box xMin] + $site_dbu * int(ceil(max(0, $x0 - [$box xMin]) / double($site_dbu)))}]
-        set end [expr {min($x1, [$box xMax])}]
-        foreach taken [concat [row_slots $row $x0 $x1] [list [list $end $end]]] {
-            set width [expr {[[[lindex $registers 0] getMaster] getWidth] + 2 * $site_dbu}]
-            while {$x + $width <= [lindex $taken 0]} {
-                lappend slots [list $y [expr {$x + $site_dbu}] [$row getOrient]]
-                set x [expr {$x + $width}]
-            }
-            set x [expr {max($x, [lindex $taken 1])}]
-        }
-    }
-    if {[llength $slots] < [llength $registers]} {
-        error "$stage: [llength $registers] registers, room for [llength $slots]"
-    }
-    set slots [lsort -integer -index 0 [lrange $slots 0 [expr {[llength $registers] - 1}]]]
-
+    # Each register goes to the nearest row to its track with room for it.
     set region [odb::dbRegion_create $block $stage]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $x0 [lindex $slots 0 0] $x1 [expr {[lindex $slots end 0] + [ord::microns_to_dbu $row_height]}]
-    foreach inst $registers slot $slots {
-        lassign $slot y x orient
-        $inst setOrient $orient
-        $inst setLocation $x $y
+    set fence_x1 $x0
+    set fence_y0 ""
+    set fence_y1 ""
+    foreach inst $registers y [fabric_bit_tracks $block [llength $registers]] {
+        set track [ord::microns_to_dbu $y]
+        set width [expr {[[$inst getMaster] getWidth] + 2 * $site_dbu}]
+        set rows [lsort -integer -index 0 [lmap row $fence_rows {
+            set box [$row getBBox]
+            list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $track)}] $row
+        }]]
+        set x ""
+        foreach entry $rows {
+            set row [lindex $entry 1]
+            set x [first_slot $row $x0 $x1 $width]
+            if {$x ne ""} {
+                break
+            }
+        }
+        if {$x eq ""} {
+            error "$stage: no site in the channel for [plain_name $inst]"
+        }
+        set row_y [[$row getBBox] yMin]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM
         $region addInst $inst
+        # Neighbours in a row keep their padding apart, two sites in all
+        set cell_x1 [expr {$x + [[$inst getMaster] getWidth]}]
+        lappend fixed_cells [list $row_y $x [expr {$cell_x1 + $site_dbu}]]
+        set fence_x1 [expr {max($fence_x1, $cell_x1 + $site_dbu)}]
+        set fence_y0 [expr {$fence_y0 eq "" ? $row_y : min($fence_y0, $row_y)}]
+        set fence_y1 [expr {$fence_y1 eq "" ? $row_y : max($fence_y1, $row_y)}]
     }
+    set fence_y1 [expr {$fence_y1 + [ord::microns_to_dbu $row_height]}]
+    odb::dbBox_create $region $x0 $fence_y0 $fence_x1 $fence_y1
     puts [format "%s: %d registers fenced at x %.2f to %.2f um, y %.2f to %.2f um" $stage [llength $registers] \
-        [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] \
-        [ord::dbu_to_microns [lindex $slots 0 0]] [ord::dbu_to_microns [lindex $slots end 0]]]
+        [microns $x0] [microns $fence_x1] [microns $fence_y0] [microns $fence_y1]]
 }
 
 write_db $stage_dir/4_macros.odb

@@ -49,30 +49,12 @@ set_io_pin_constraint -pin_names [concat [ports ctl_clk] [ports ctl_rst_n] [port
 set_io_pin_constraint -pin_names [ports scan_*] -region bottom:[expr {$middle + 55}]-[expr {$middle + 75}]
 
 # FABRIC
-# On M6, the west-east layer over the band, at the band's height and in bit
-# order from south to north like the fenced stage registers, so that each
-# segment runs straight across. The pins take every few M6 tracks that are
-# not reserved, centred on the band.
-set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
-set tracks {}
-for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
-    lassign [$grid getGridPatternY $index] origin lines step
-    for {set line 0} {$line < $lines} {incr line} {
-        set y [microns [expr {$origin + $line * $step}]]
-        if {$y > $band_y0 && $y < $band_y1} {
-            lappend tracks $y
-        }
-    }
-}
-set tracks [lsort -real $tracks]
+# On M6, the west-east layer over the band, each bit on its own track.
 foreach side {west east} bus {fab_in fab_out} x [list 0 [microns [$die dx]]] {
     set bits [lsort -dictionary [ports $bus*]]
-    set every [expr {[llength $tracks] / [llength $bits]}]
-    set first [expr {([llength $tracks] - $every * [llength $bits]) / 2}]
-    foreach bit $bits {
-        place_pin -pin_name $bit -layer M6 -location [list $x [lindex $tracks $first]] \
+    foreach bit $bits y [fabric_bit_tracks $block [llength $bits]] {
+        place_pin -pin_name $bit -layer M6 -location [list $x $y] \
             -pin_size {0.128 0.032} -force_to_die_boundary
-        incr first $every
     }
 }
 set_io_pin_constraint -pin_names [ports fab_clk] -region left:$band_y0-$band_y1

@@ -65,6 +65,40 @@ set trunk_layers {M5 M7}
 # PLACEMENT
 set place_density 0.62
 
+# FABRIC
+# Each fabric bit keeps one M6 track across the tile, south to north in bit
+# order and centred on the macro band. The pins and both stage registers of
+# the bit sit on that track, so that every segment runs straight.
+proc fabric_bit_tracks {block count} {
+    set band_y0 1e9
+    set band_y1 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set band_y0 [expr {min($band_y0, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
+            set band_y1 [expr {max($band_y1, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+        }
+    }
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
+    set tracks {}
+    for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
+        lassign [$grid getGridPatternY $index] origin lines step
+        for {set line 0} {$line < $lines} {incr line} {
+            set y [ord::dbu_to_microns [expr {$origin + $line * $step}]]
+            if {$y > $band_y0 && $y < $band_y1} {
+                lappend tracks $y
+            }
+        }
+    }
+    set tracks [lsort -real $tracks]
+    set every [expr {[llength $tracks] / $count}]
+    set first [expr {([llength $tracks] - $every * $count) / 2}]
+    set bit_tracks {}
+    for {set bit 0} {$bit < $count} {incr bit} {
+        lappend bit_tracks [lindex $tracks [expr {$first + $bit * $every}]]
+    }
+    return $bit_tracks
+}
+
 # SESSIONS
 proc read_libraries {} {
     # Output pins with timing groups in the kit's Liberty

@@ -77,6 +77,10 @@ signal wires are only guides) passed every item that it could judge:
 five or more signal pins padded, no supply or pin shape on a reserved track,
 1,128 trunk nets and 2,329 leaf nets. The database holds 9,677 hold cells.
 
+A side trial of global route with a 0.25 layer adjustment on M2 to M7 (clock
+nets on the default rule) still had overflow after 7 extra iterations and was
+stopped, so the stage keeps no adjustment.
+
 Detailed route
 --------------
 
@@ -92,11 +96,69 @@ read the guides and began the first pass, which after 19 minutes stood at::
 
 The first 20% of the pass had no violation. The run was stopped there, since
 its memory had grown by about 2 GB a minute towards the machine's 47 GB. The
-third try, from the same database, is recorded below.
+third try, from the same database, repeated the second exactly and went on::
 
-A side trial of global route with a 0.25 layer adjustment on M2 to M7 (clock
-nets on the default rule) still had overflow after 7 extra iterations and was
-stopped, so the stage keeps no adjustment.
+    Completing 30% with 59757 violations.
+    elapsed time = 00:16:27, memory = 29056.67 (MB).
+    Completing 60% with 115948 violations.
+    elapsed time = 00:38:39, memory = 32944.08 (MB).
+    Completing 80% with 166201 violations.
+    elapsed time = 00:54:12, memory = 38503.01 (MB).
+    [INFO DRT-0199]   Number of violations = 226601.
+    [INFO DRT-0267] cpu time = 09:53:57, elapsed time = 01:17:06, memory = 38860.74 (MB), peak = 40529.14 (MB)
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0      0   9523      0   6528      0   3433      0   1017      0    266      0     44
+    Metal Spacing       72      0   5697      0  10397      0   3540      0   1391      0   1030      0     44
+    Short                0      1  28884   2827  18366    510  12415    530   3452    115   1812     52    104
+    eolKeepOut           0      0  40689      0  21100      0  21749      0   5916      0   1635      0    144
+
+The run was stopped at the start of the second pass. With more than 200,000
+violations after the first, the router would not have converged within the
+session, and its memory had reached 40.5 GB.
+
+The count rose in steps and stood still between them (none in the first
+20%, 59,757 from 30% to 50%, then 115,948 and 166,201), so the violations lie
+in a few places, not across the tile. Most are shorts and end-of-line
+spacing on M2 to M4, as where more nets must reach pins than the tracks
+allow. The router wrote no marker file for the first pass
+(``-drc_report_iter_step 10``), so the places were not read. One place is
+known to be far too dense for its nets: each fabric stage's 256 registers
+were packed into 15.6 by 6.8 um in the middle of the band, with the 512 nets
+of the stage arriving from pins spread over 66 um of height. The global
+router sees only the capacity of its cells, so it reported no overflow
+there. Whether the fences are the steps at 30% and 60% depends on the order
+in which the router visits its regions, which was not checked.
+
+Fabric fences
+-------------
+
+The first fix spreads each stage's registers to match the pins. Each bit
+keeps one M6 track across the tile, computed once for the pins and the
+registers, and each register stands at the channel's west edge in the row
+nearest its track, with a free site on each side. The fence becomes a column of 3.0 by
+65.6 um::
+
+    u_fab_stage1: 256 registers fenced at x 96.96 to 99.95 um, y 48.33 to 113.94 um
+    u_fab_stage2: 256 registers fenced at x 208.20 to 211.19 um, y 48.33 to 113.94 um
+
+With the new fences the flow through global placement passed the floorplan
+check (every register in its fence) and the early sign-off run, in a scratch
+build from the same synthesis. It has not been routed.
+
+Next
+----
+
+- Route the spread fences, with the router's marker file written after its
+  first pass (``-drc_report_iter_step 1``), and read where the violations
+  lie before changing placement density or the global router's layer
+  adjustment.
+- Hold the three scan inputs by a delay cell of their own in an ECO stage.
+- Model the leaf clock nets' wires as routed (M2 to M4) in the tree stage,
+  since the spread grew from 79.5 to 135.6 ps between the estimate and the
+  routed guides.
+- The FMA adder path: its data part exceeds the period once the launch
+  register is late.
 
 Not run
 -------
