@@ -67,10 +67,10 @@ that decided something has its own record beside this file.
      - not run
      - not read
    * - release-2
-     - global route and its repairs; detailed route stopped in its first pass
+     - global route and its repairs; detailed route stopped after its first pass
      - -59.6 (global-route parasitics)
      - -450.7
      - -19.1 (FF, three scan inputs)
      - 0
-     - 59,757 at 30% of the first pass
+     - 226,601 after the first pass
      - 16,385 (56.3% with the macros)
