@@ -146,12 +146,19 @@ With the new fences the flow through global placement passed the floorplan
 check (every register in its fence) and the early sign-off run, in a scratch
 build from the same synthesis. It has not been routed.
 
+The layout picture of that placement (``runs/layout_placed.png``) shows
+the logic drawn into the middle two thirds of the core at the placer's
+target density of 0.62, with the rows beside the outer parameter banks
+nearly empty. The standard cells fill about 40% of the free area, so the
+middle runs much denser than the tile's utilization says. That is a second
+candidate for the router's hot spots.
+
 Next
 ----
 
 - Route the spread fences, with the router's marker file written after its
   first pass (``-drc_report_iter_step 1``), and read where the violations
-  lie before changing placement density or the global router's layer
+  lie before changing the placement density or the global router's layer
   adjustment.
 - Hold the three scan inputs by a delay cell of their own in an ECO stage.
 - Model the leaf clock nets' wires as routed (M2 to M4) in the tree stage,
