@@ -5,15 +5,20 @@ source flow/rules.tcl
 # ROUTE
 # The router follows the global guides, which keep the clock trunks on M5
 # to M7, and the track grid, which leaves out the reserved tracks.
+# The marker file is written after every pass, so that the hot spots of a
+# run that is stopped can still be read. The passes are bounded: a first
+# full pass of the tile takes over an hour, and what is left after the last
+# pass stays in the report as violations.
 set drc_report $stage_dir/11_route_drc.rpt
 set_routing_layers -signal M2-M7 -clock $clock_trunk_layers
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
+    -droute_end_iter $droute_passes -verbose 1
 
 # ANTENNAS
 # Nothing is expected with the kit's rules; a repair costs another route.
 if {[check_antennas]} {
     repair_antennas -jumper_only
-    detailed_route -output_drc $drc_report -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter $droute_passes -verbose 1
     check_antennas
 }
 

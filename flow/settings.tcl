@@ -65,6 +65,11 @@ set trunk_layers {M5 M7}
 # PLACEMENT
 set place_density 0.62
 
+# ROUTING
+# Passes of the detailed router; each pass of the full tile takes about an
+# hour on eight threads.
+set droute_passes 3
+
 # FABRIC
 # Each fabric bit keeps one M6 track across the tile, south to north in bit
 # order and centred on the macro band. The pins and both stage registers of

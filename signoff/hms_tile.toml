@@ -2,6 +2,10 @@ include = "signoff/hms_tile.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "ctl_clk"]]
 
+# About 99,000 cells after routing: every tool's time-out is multiplied by
+# four.
+patience = 4
+
 # The build folder, which make passes with -D build=$(BUILD)
 [vars]
 build = "build"
