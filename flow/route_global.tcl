@@ -32,12 +32,23 @@ foreach net [$block getNets] {
 }
 puts "default rule restored on $spaced_nets clock nets"
 
-# No layer adjustment: the stock 0.25 on M2 to M7 left overflow after 33 of
-# the router's 50 extra iterations (35 minutes), where the placement with no
-# adjustment had routed clean after 14.
+# LAYER ADJUSTMENT
+# Without an adjustment the router counts every track as free: its resource
+# table showed no reduction on any layer, not even for the macros or the M2
+# rails, and the detailed router's first pass on those guides ended with
+# 226,601 violations, mostly on M2 to M4 (run release-2). The kit's own
+# value, 0.25, stands on M3 to M7. M2 also carries the followpin rails, one
+# track in seven, so it keeps 0.75 x 6/7 of its tracks, an adjustment of 0.35.
+# On the detailed placement of the spread fences, with the clock nets left
+# out, the stock 0.25 left 29 overflows after 10 extra iterations, all in the
+# column of the east inner macro, so overflow that is left is allowed and
+# reported, and the detailed router takes it.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ROUTE
-global_route -congestion_report_file $stage_dir/10_congestion.rpt -verbose
+global_route -congestion_report_file $stage_dir/10_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
@@ -54,6 +65,29 @@ repair_timing -setup -max_iterations 300 -verbose
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells HB*]
+
+# HOLD PINS THAT REPAIR LEAVES
+# Hold repair inserts nothing where the driver also feeds a path without
+# setup margin (RSZ-0064; three scan inputs in run release-2). Each such scan
+# input gets a delay cell of its own on a new net, so that the driver's other
+# loads keep their timing. A scan input's path is the chain's short hop, so
+# the cell costs no setup; other endpoints are left to the report.
+set hold_pins {}
+foreach end [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0 -sort_by_slack] {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port] || ![string match */SI $name] || $name in $hold_pins} {
+        continue
+    }
+    lappend hold_pins $name
+}
+set hold_index 0
+foreach name $hold_pins {
+    insert_buffer -buffer_cell $hold_pin_cell -load_pins [get_pins $name] \
+        -buffer_name hold_pin_$hold_index -net_name hold_pin_net_$hold_index
+    incr hold_index
+}
+puts "hold pins given a delay cell: [llength $hold_pins] ([join $hold_pins {, }])"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_timing.rpt

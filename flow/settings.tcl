@@ -66,6 +66,10 @@ set trunk_layers {M5 M7}
 set place_density 0.62
 
 # ROUTING
+# Global router's share of tracks held back, by layer (see route_global.tcl).
+set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Delay cell for a hold endpoint that repair leaves.
+set hold_pin_cell HB1xp67_ASAP7_75t_R
 # Passes of the detailed router; each pass of the full tile takes about an
 # hour on eight threads.
 set droute_passes 3
