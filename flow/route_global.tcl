@@ -37,18 +37,22 @@ puts "default rule restored on $spaced_nets clock nets"
 # table showed no reduction on any layer, not even for the macros or the M2
 # rails, and the detailed router's first pass on those guides ended with
 # 226,601 violations, mostly on M2 to M4 (run release-2). The kit's own
-# value, 0.25, stands on M3 to M7. M2 also carries the followpin rails, one
-# track in seven, so it keeps 0.75 x 6/7 of its tracks, an adjustment of 0.35.
-# On the detailed placement of the spread fences, with the clock nets left
-# out, the stock 0.25 left 29 overflows after 10 extra iterations, all in the
-# column of the east inner macro, so overflow that is left is allowed and
-# reported, and the detailed router takes it.
+# value, 0.25, stands on every layer. On the detailed placement of the
+# spread fences, with the clock nets left out, it left 29 overflows after 10
+# extra passes, all in the column of the east inner macro, where the read
+# buses of the east banks cross on M6. Taking 0.35 on M2 for its followpin
+# rails moved demand to M4 and M6 and left 129, and a placement density of
+# 0.50 left 164 with 10% more wire, so neither is used. With the clock nets
+# the router's extra passes took about two minutes each and had not cleared
+# the overflow after 11, so the passes are bounded, overflow that is left is
+# allowed and reported, and the detailed router takes it.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # ROUTE
-global_route -congestion_report_file $stage_dir/10_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $stage_dir/10_congestion.rpt -allow_congestion \
+    -congestion_iterations $congestion_passes -verbose
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
@@ -56,7 +60,8 @@ estimate_parasitics -global_routing
 repair_design -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_design.rpt \
+    -allow_congestion -congestion_iterations $congestion_passes
 estimate_parasitics -global_routing
 
 # Setup repair is bounded, and hold repair has the kit's hold cells, as after
@@ -90,7 +95,8 @@ foreach name $hold_pins {
 puts "hold pins given a delay cell: [llength $hold_pins] ([join $hold_pins {, }])"
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_timing.rpt \
+    -allow_congestion -congestion_iterations $congestion_passes
 check_placement -verbose
 estimate_parasitics -global_routing
 

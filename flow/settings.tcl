@@ -67,12 +67,15 @@ set place_density 0.62
 
 # ROUTING
 # Global router's share of tracks held back, by layer (see route_global.tcl).
-set layer_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set layer_adjustments {M2-M7 0.25}
 # Delay cell for a hold endpoint that repair leaves.
 set hold_pin_cell HB1xp67_ASAP7_75t_R
-# Passes of the detailed router; each pass of the full tile takes about an
-# hour on eight threads.
-set droute_passes 3
+# Passes of the detailed router; a pass of the full tile took 77 minutes on
+# eight threads in run release-2.
+set droute_passes 2
+# Extra passes of the global router against overflow; each took about two
+# minutes on the full tile.
+set congestion_passes 10
 
 # FABRIC
 # Each fabric bit keeps one M6 track across the tile, south to north in bit
