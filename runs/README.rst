@@ -74,3 +74,11 @@ that decided something has its own record beside this file.
      - 0
      - 226,601 after the first pass
      - 16,385 (56.3% with the macros)
+   * - release-3
+     - global route with the kit's 0.25 adjustment on the spread fences
+     - -116.4 (global-route parasitics)
+     - -936.9
+     - -56.1 (FF)
+     - 6,960 (10 extra passes, allowed)
+     - not run (226,601 again on release-2's guides)
+     - not read
