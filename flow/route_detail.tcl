@@ -16,7 +16,11 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
 
 # ANTENNAS
 # Nothing is expected with the kit's rules; a repair costs another route.
-if {[check_antennas]} {
+# While the bounded passes leave violations, that route would run all the
+# passes again, so the antenna count is reported and the repair is left to
+# a route that ends clean.
+set markers [regexp -all -line {^violation type} [read [open $drc_report]]]
+if {[check_antennas] && $markers == 0} {
     repair_antennas -jumper_only
     detailed_route -output_drc $drc_report -droute_end_iter $droute_passes -verbose 1
     check_antennas
