@@ -11,8 +11,11 @@ source flow/rules.tcl
 # pass stays in the report as violations.
 set drc_report $stage_dir/11_route_drc.rpt
 set_routing_layers -signal M2-M7 -clock $clock_trunk_layers
+# The router counts its passes from 0, so the last one is one less than
+# their number.
+set last_pass [expr {$droute_passes - 1}]
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
-    -droute_end_iter $droute_passes -verbose 1
+    -droute_end_iter $last_pass -verbose 1
 
 # ANTENNAS
 # Nothing is expected with the kit's rules; a repair costs another route.
@@ -22,7 +25,7 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 1 \
 set markers [regexp -all -line {^violation type} [read [open $drc_report]]]
 if {[check_antennas] && $markers == 0} {
     repair_antennas -jumper_only
-    detailed_route -output_drc $drc_report -droute_end_iter $droute_passes -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter $last_pass -verbose 1
     check_antennas
 }
 

@@ -37,7 +37,7 @@ puts "default rule restored on $spaced_nets clock nets"
 # table showed no reduction on any layer, not even for the macros or the M2
 # rails, and the detailed router's first pass on those guides ended with
 # 226,601 violations, mostly on M2 to M4 (run release-2). The kit's own
-# value, 0.25, stands on every layer. On the detailed placement of the
+# value, 0.25, stands on M2 to M5. On the detailed placement of the
 # spread fences, with the clock nets left out, it left 29 overflows after 10
 # extra passes, all in the column of the east inner macro, where the read
 # buses of the east banks cross on M6. Taking 0.35 on M2 for its followpin
@@ -45,7 +45,10 @@ puts "default rule restored on $spaced_nets clock nets"
 # 0.50 left 164 with 10% more wire, so neither is used. With the clock nets
 # the router's extra passes took about two minutes each and had not cleared
 # the overflow after 11, so the passes are bounded, overflow that is left is
-# allowed and reported, and the detailed router takes it.
+# allowed and reported, and the detailed router takes it. With 0.25 on M6
+# and M7 as well, 10 of the 17 overflows that were left lay on M6 (run
+# release-3), whose reserved tracks are already out of the grid, so M6 and
+# M7 take no adjustment.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -67,11 +67,13 @@ set place_density 0.62
 
 # ROUTING
 # Global router's share of tracks held back, by layer (see route_global.tcl).
-set layer_adjustments {M2-M7 0.25}
+# M6 and M7 keep every track that the reserved ones leave: the kit's 0.25 on
+# them left most of the overflow of run release-3 on M6.
+set layer_adjustments {M2-M5 0.25}
 # Delay cell for a hold endpoint that repair leaves.
 set hold_pin_cell HB1xp67_ASAP7_75t_R
 # Passes of the detailed router; a pass of the full tile took 77 minutes on
-# eight threads in run release-2.
+# eight threads in run release-2 and 55 to 70 minutes on twelve.
 set droute_passes 2
 # Extra passes of the global router against overflow; each took about two
 # minutes on the full tile.
