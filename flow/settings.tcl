@@ -73,8 +73,10 @@ set layer_adjustments {M2-M5 0.25}
 # Delay cell for a hold endpoint that repair leaves.
 set hold_pin_cell HB1xp67_ASAP7_75t_R
 # Passes of the detailed router; a pass of the full tile took 77 minutes on
-# eight threads in run release-2 and 55 to 70 minutes on twelve.
-set droute_passes 2
+# eight threads in run release-2 and 55 to 70 minutes on twelve. The second
+# pass on release-2's guides took the count only from 226,601 to 171,809
+# (run release-4), so one pass serves until the guides are cleaner.
+set droute_passes 1
 # Extra passes of the global router against overflow; each took about two
 # minutes on the full tile.
 set congestion_passes 10

@@ -82,3 +82,11 @@ that decided something has its own record beside this file.
      - 6,960 (10 extra passes, allowed)
      - not run (226,601 again on release-2's guides)
      - not read
+   * - release-4
+     - detailed route on release-2's guides, three passes; machine shut down in the third
+     - not timed
+     - not timed
+     - not timed
+     - 0 (release-2's guides)
+     - 226,601 after the first pass, 171,809 after the second
+     - not read
