@@ -67,12 +67,14 @@ global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_d
     -allow_congestion -congestion_iterations $congestion_passes
 estimate_parasitics -global_routing
 
-# Setup repair is bounded, and hold repair has the kit's hold cells, as after
-# the tree.
+# Setup repair is bounded, and hold repair, when it runs, has the kit's hold
+# cells, as after the tree, and a bound of its own (see settings.tcl).
 repair_timing -setup -max_iterations 300 -verbose
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 5 -verbose
-set_dont_use [get_lib_cells HB*]
+if {$route_hold_iterations > 0} {
+    unset_dont_use [get_lib_cells HB*]
+    repair_timing -hold -hold_margin 5 -max_iterations $route_hold_iterations -verbose
+    set_dont_use [get_lib_cells HB*]
+}
 
 # HOLD PINS THAT REPAIR LEAVES
 # Hold repair inserts nothing where the driver also feeds a path without

@@ -70,6 +70,13 @@ set place_density 0.62
 # M6 and M7 keep every track that the reserved ones leave: the kit's 0.25 on
 # them left most of the overflow of run release-3 on M6.
 set layer_adjustments {M2-M5 0.25}
+# Iterations of hold repair on global-route parasitics; 0 leaves hold to the
+# tree stage's repair. On the spread-fence placement with 0.25 on M2 to M5,
+# 4,303 endpoints missed hold (worst -282.5 ps, TNS -96.1 ns); repair took
+# TNS to -4.2 ns in about 3,300 iterations and 77 minutes and then stood
+# still, with the worst at -162.2 ps in u_chan_seq, while it went on adding
+# cells (run release-5). Those misses follow the clock, not the data.
+set route_hold_iterations 0
 # Delay cell for a hold endpoint that repair leaves.
 set hold_pin_cell HB1xp67_ASAP7_75t_R
 # Passes of the detailed router; a pass of the full tile took 77 minutes on
