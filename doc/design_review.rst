@@ -82,9 +82,11 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - medium
      - Every macro clock pin is gated by its port's access enable with an
        ``ICGx5``.
-     - clock slew at macro pins, 54.1 ps worst at SS on global-route
-       parasitics (run release-2); sign-off power and drop on the workload
-       wait for a routed tile
+     - clock slew at macro pins, 54.5 ps worst at SS on global-route
+       parasitics (run release-5); sign-off power on the workload passed on
+       the routed tile, with a VDD drop of 1.97% at the planned bump sites; the
+       VSS drop did not run, since the configuration's VSS sites lie on no
+       VSS strap (run release-5)
    * - R10
      - Scan flops and padding put the first core at 53 to 56% utilization.
      - medium
@@ -96,10 +98,11 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - medium
      - Only control and valid registers are reset; macro clocks may arrive
        early; ``NUM_LANES`` set on the predicted placed count.
-     - cell counts at synthesis and placement in the runs table; hold cells
-       counted in the database, 7,708 after the tree and 9,677 after global
-       route, with 98,936 cells (run release-2); cells after detailed routing
-       wait for a routed tile
+     - cell counts at synthesis and placement in the runs table; 7,799
+       hold cells after the tree, none added at global route (its hold
+       repair did not converge and is held at zero) and 115 delay cells on
+       scan inputs; 83,628 cells at synthesis and 97,367 after detailed
+       routing (run release-5)
    * - S1
      - The nodal model had no pump flow or pedal input, so a channel at 0 bar
        stays at 0 bar whatever the commands say.

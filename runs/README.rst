@@ -90,3 +90,11 @@ that decided something has its own record beside this file.
      - 0 (release-2's guides)
      - 226,601 after the first pass, 171,809 after the second
      - not read
+   * - release-5
+     - ``make signoff`` on the routed tile: SIGNOFF FAIL
+     - -410.9 (routed, lockup paths; -97.1 on clk paths)
+     - -8,066
+     - -249.3 (FF, routed)
+     - 1,884 (10 extra passes, allowed)
+     - 91,472 after one pass
+     - not read
