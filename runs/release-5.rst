@@ -119,8 +119,13 @@ is ``make picture-routed`` of this database.
 Sign-off
 --------
 
-``signoff run`` (signoff 1.6d) with ``-j 12``, started at 22:52. The
-project's scripts ran beside it:
+``signoff run`` (signoff 1.6d) with ``-j 12``, started at 22:52. It was
+stopped at 23:58, at the end of the session, while its ``routing`` check
+was still running its tiles, so it printed no verdict line and wrote no
+``runs/signoff.csv``: ``routing``, ``levels``, ``goals``, ``faults`` and
+``record`` have no result. Of the checks that ended, nine failed and ``ir``
+could not run, so its verdict cannot be better than SIGNOFF FAIL. The
+project's scripts ran beside it and ended:
 
 - scan shift on the final database: passed, 8 chains, 19,928 flops, 2,748
   cycles;
@@ -207,3 +212,24 @@ The sign-off checks, in the order they ended (report excerpts in
      - func mode gives the eight ``scan_in`` and ``scan_out`` ports no
        input or output delay
 
+
+What this run decided
+---------------------
+
+- The adjustment on M2 to M5 only is kept: it cut the first pass's
+  violations from 226,601 to 91,472 and the overflow from 6,960 to 1,884.
+- The routed clock is the first problem: the latest sinks in
+  ``u_chan_seq.g_context[2]`` see a 499 ps clock slew, 424 trunk nets have
+  wire below M5, and the hold misses follow. The tree's nets need to be
+  routed ahead of the signals, or held to their layers, before hold repair
+  on routed parasitics can converge.
+- The overflow column at x 190 to 210 um, where the east banks' read buses
+  cross, also carries most of the GDS's spacing errors; the bank order or
+  pin side in the floorplan is the fix to weigh.
+- The sign-off configuration needs: an ``[[allow]]`` for the two constant
+  AXI response bits, the host port's crossing entries brought in line with
+  the related ``clk`` and ``ctl_clk``, VSS bump sites on the VSS straps, and
+  func-mode budgets or a reason for the scan ports. The lockup paths into
+  ``fab_clk`` that func mode times need a constraint with its proof.
+- The register comparison against the RTL must be read with the state
+  encoding of ``u_chan_seq`` kept by synthesis, or its partners given.
