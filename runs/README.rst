@@ -91,7 +91,7 @@ that decided something has its own record beside this file.
      - 226,601 after the first pass, 171,809 after the second
      - not read
    * - release-5
-     - ``make signoff`` on the routed tile; stopped in the sign-off ``routing`` check, nine checks failed
+     - ``make signoff`` on the routed tile: SIGNOFF FAIL, 11 checks failed
      - -410.9 (routed, lockup paths; -97.1 on clk paths)
      - -8,066
      - -249.3 (FF, routed)

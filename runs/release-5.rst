@@ -119,13 +119,12 @@ is ``make picture-routed`` of this database.
 Sign-off
 --------
 
-``signoff run`` (signoff 1.6d) with ``-j 12``, started at 22:52. It was
-stopped at 23:58, at the end of the session, while its ``routing`` check
-was still running its tiles, so it printed no verdict line and wrote no
-``runs/signoff.csv``: ``routing``, ``levels``, ``goals``, ``faults`` and
-``record`` have no result. Of the checks that ended, nine failed and ``ir``
-could not run, so its verdict cannot be better than SIGNOFF FAIL. The
-project's scripts ran beside it and ended:
+``signoff run`` (signoff 1.6d) with ``-j 12``, from 22:52 to 23:59::
+
+    SIGNOFF FAIL hms_tile (not signed off): 17 passed; failed: rtl, structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical, constrained; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``. The project's scripts ran beside
+it:
 
 - scan shift on the final database: passed, 8 chains, 19,928 flops, 2,748
   cycles;
@@ -150,12 +149,13 @@ The sign-off checks, in the order they ended (report excerpts in
      - what failed
    * - lock, placement, size, design, grid, bench, coverage, equiv,
        parasitics, corners, macros, gatesim, power, mutants, exceptions,
-       sdc
+       sdc, goals
      - passed
      -
-   * - frozen, rebuilt, antenna
+   * - frozen, rebuilt, antenna, levels, faults, record
      - N/A
-     - nothing frozen or rebuilt; the kit has no antenna rules
+     - nothing frozen or rebuilt; the kit has no antenna rules; no hardened
+       block; no fault listed; the figures were written, not compared
    * - structure
      - failed, 6 of 7
      - ``axi_bresp[0]`` and ``axi_rresp[0]`` are constant: both codes the
@@ -207,6 +207,11 @@ The sign-off checks, in the order they ended (report excerpts in
        pins over 60 ps; port skew at SS 57.5 ps for
        ``u_prs_egress.rd_sel[3]`` (55.6 ps allowed), 1 of 271 port
        registers
+   * - routing
+     - failed, 4 of 43
+     - the routed database's spacing and short rules, among them 1,649 and
+       1,457 cut-spacing errors on V3 and V4, 410 cut shorts on V2 and cut
+       shorts to VDD and VSS on V3 to V6
    * - constrained
      - failed, 17 of 19
      - func mode gives the eight ``scan_in`` and ``scan_out`` ports no
