@@ -24,7 +24,7 @@ setattr -mod -set keep_hierarchy 1 $top/c:* %M
 flatten
 # Adders get a Han-Carlson carry tree, since Yosys's own carry unit is a
 # ripple chain that ABC keeps.
-synth -top $top -noabc -extra-map +/choices/han-carlson.v
+synth -top $top -nofsm -noabc -extra-map +/choices/han-carlson.v
 opt_clean -purge
 
 # FLOPS

@@ -95,3 +95,9 @@ fakeregfile_128x64 = 0.6
 [[goal]]
 figure = "bench_step_cycles"
 max = 45000
+
+# Outline at the RTL freeze: the frozen netlist at 52% starting utilization,
+# 2:1 west to east, gives a die of 320.8 by 162.5 um.
+[[goal]]
+figure = "die_area_um2"
+max = 52140
