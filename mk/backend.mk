@@ -23,29 +23,39 @@ views: $(VIEWS)/hms_tile.gds $(VIEWS)/hms_tile.lef $(VIEWS)/hms_tile.v $(VIEWS)/
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef $(VIEWS)/hms_tile_$(corner).lib)
 
 # STAGES
-$(STAGES)/9_cts.odb: flow/cts.tcl $(SETTINGS) $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/8_place_detail.odb
+$(STAGES)/9_cts.key: flow/cts.tcl $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/8_place_detail.key
+$(STAGES)/9_cts.odb: $(STAGES)/9_cts.key $(STAGES)/8_place_detail.odb
 	$(OPENROAD) flow/cts.tcl > $(STAGES)/9_cts.log 2>&1 || (tail -20 $(STAGES)/9_cts.log; exit 1)
+	$(KEEP_KEY)
 
-$(STAGES)/10_route_global.odb: flow/route_global.tcl $(SETTINGS) $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/9_cts.odb
+$(STAGES)/10_route_global.key: flow/route_global.tcl $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/9_cts.key
+$(STAGES)/10_route_global.odb: $(STAGES)/10_route_global.key $(STAGES)/9_cts.odb
 	$(OPENROAD) flow/route_global.tcl > $(STAGES)/10_route_global.log 2>&1 || (tail -20 $(STAGES)/10_route_global.log; exit 1)
+	$(KEEP_KEY)
 
-$(STAGES)/11_route_detail.odb: flow/route_detail.tcl $(SETTINGS) $(RULES) $(STAGES)/10_route_global.odb
+$(STAGES)/11_route_detail.key: flow/route_detail.tcl $(RULES) $(STAGES)/10_route_global.key
+$(STAGES)/11_route_detail.odb: $(STAGES)/11_route_detail.key $(STAGES)/10_route_global.odb
 	$(OPENROAD) flow/route_detail.tcl > $(STAGES)/11_route_detail.log 2>&1 || (tail -20 $(STAGES)/11_route_detail.log; exit 1)
+	$(KEEP_KEY)
 
-$(STAGES)/final.odb: flow/finish.tcl $(SETTINGS) $(STAGES)/11_route_detail.odb
+$(STAGES)/final.key: flow/finish.tcl $(STAGES)/11_route_detail.key
+$(STAGES)/final.odb: $(STAGES)/final.key $(STAGES)/11_route_detail.odb
 	$(OPENROAD) flow/finish.tcl > $(STAGES)/final.log 2>&1 || (tail -20 $(STAGES)/final.log; exit 1)
+	$(KEEP_KEY)
 
 $(STAGES)/final.def: $(STAGES)/final.odb
 
 # GDS
 # The fakeram and fakeregfile macros have no layout in the kit, so they stay
 # empty cells, black boxes to the decks.
-$(STAGES)/final.gds: flow/stream_gds.py $(STAGES)/final.def
+$(STAGES)/final_gds.key: flow/stream_gds.py $(STAGES)/final.key
+$(STAGES)/final.gds: $(STAGES)/final_gds.key $(STAGES)/final.def
 	klayout -zz -r flow/stream_gds.py -rd top=hms_tile -rd def_file=$(STAGES)/final.def \
 		-rd lyt=$(KIT)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" \
 		-rd blackboxes='^fake(ram|regfile)_' -rd out=$@.part > $(STAGES)/final_gds.log 2>&1 \
 		|| (tail -20 $(STAGES)/final_gds.log; exit 1)
 	mv $@.part $@
+	$(KEEP_KEY)
 
 # VIEWS
 # The abstract, netlist, parasitics and SDC come from one session, and each
@@ -54,12 +64,16 @@ $(VIEWS)/hms_tile.gds: $(STAGES)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/hms_tile.lef: flow/views.tcl flow/no_drivers.tcl $(SETTINGS) $(SDC) $(STAGES)/final.odb
+$(STAGES)/views.key: flow/views.tcl flow/no_drivers.tcl $(SDC) $(STAGES)/final.key
+$(VIEWS)/hms_tile.lef: $(STAGES)/views.key $(STAGES)/final.odb
 	mkdir -p $(VIEWS)
 	$(OPENROAD) flow/views.tcl > $(VIEWS)/views.log 2>&1 || (tail -20 $(VIEWS)/views.log; exit 1)
 	! grep -q set_driving_cell $(VIEWS)/hms_tile.sdc
+	$(KEEP_KEY)
 
 $(VIEWS)/hms_tile.v $(VIEWS)/hms_tile.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef): $(VIEWS)/hms_tile.lef
 
-$(VIEWS)/hms_tile_%.lib: flow/view_liberty.tcl flow/no_drivers.tcl $(CORNERS_TCL) $(SETTINGS) $(SDC) $(VIEWS)/hms_tile_%.spef
+$(STAGES)/liberty.key: flow/view_liberty.tcl flow/no_drivers.tcl $(CORNERS_TCL) $(SDC) $(STAGES)/views.key
+$(VIEWS)/hms_tile_%.lib: $(STAGES)/liberty.key $(VIEWS)/hms_tile_%.spef
 	CORNER=$* $(OPENROAD) flow/view_liberty.tcl > $(VIEWS)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS)/liberty_$*.log; exit 1)
+	$(KEEP_KEY)

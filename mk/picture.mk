@@ -9,9 +9,12 @@ picture: $(STAGES)/layout_placed.png
 picture-routed: $(STAGES)/layout_routed.png
 	convert $< -resize 1100x -colors 64 runs/layout_routed.png
 
+$(STAGES)/picture_placed.key: flow/picture.tcl $(STAGES)/8_place_detail.key
+$(STAGES)/picture_routed.key: flow/picture.tcl $(STAGES)/final.key
 $(STAGES)/layout_placed.png: $(STAGES)/8_place_detail.odb
 $(STAGES)/layout_routed.png: $(STAGES)/final.odb
 
-$(STAGES)/layout_%.png: flow/picture.tcl
+$(STAGES)/layout_%.png: $(STAGES)/picture_%.key
 	DB=$(filter %.odb,$^) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(STAGES)/picture_$*.log 2>&1
+	$(KEEP_KEY)
