@@ -33,6 +33,8 @@ The flow stitches every flip-flop into eight chains of 2,491 flops, from
 of 2,491 flops delivers its data inverted. Three chains pass
 from the ``clk`` tree into the ``ctl_clk`` or ``fab_clk`` tree through a
 lockup latch. Capture patterns are not part of the tile's deliverables yet.
+In functional mode the scan ports have no budget, only a 1 ns bound, because
+``scan_in`` is not used and ``scan_out`` is not read while ``scan_en`` is low.
 
 Power
 -----

@@ -1,5 +1,9 @@
 include = "signoff/hms_tile.limits.toml"
 design = "design.json"
+
+# ctl_clk is clk divided by two with the same origin. The SDC times the two
+# as one synchronous system, the host port's toggle handshake included, so
+# no path between them is a crossing.
 related_clocks = [["clk", "ctl_clk"]]
 
 # About 99,000 cells after routing: every tool's time-out is multiplied by
@@ -82,16 +86,6 @@ from = ["ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous control reset pin, synchronized on ctl_clk and on clk"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["req_toggle", "ack_toggle"]
-reason = "host request and response toggles, each into a two-stage bit_sync on the other clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["req_we", "req_addr", "req_wdata", "rsp_err", "rsp_rdata"]
-reason = "request and response held stable from their toggle until the other side has synchronized it"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -106,10 +100,17 @@ what = "latch"
 names = ["scan*_lockup*"]
 reason = "scan lockup latches where a chain crosses from one clock tree to another"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY (00) or SLVERR (10), so bit 0 of both response codes is always 0"
+
 # POWER
 # The chip's bump map is not known yet. Bump sites are assumed on a 50 um
-# pitch for each rail, VSS 25 um east of VDD, each fed over 16 um of its M9
-# strap.
+# pitch for each rail, each fed over 16 um of its own M9 strap. The M9
+# straps alternate every 12.5 um, VDD first at x = 12.5 um, so the VSS sites
+# lie 12.5 um east of the VDD sites.
 [power]
 workload = "test=workload"
 sources.VDD = [
@@ -136,24 +137,24 @@ sources.VDD = [
     ["M9", 312.5, 117.0], ["M9", 312.5, 121.0], ["M9", 312.5, 125.0], ["M9", 312.5, 129.0], ["M9", 312.5, 133.0],
 ]
 sources.VSS = [
-    ["M9", 37.5, 17.0], ["M9", 37.5, 21.0], ["M9", 37.5, 25.0], ["M9", 37.5, 29.0], ["M9", 37.5, 33.0],
-    ["M9", 37.5, 67.0], ["M9", 37.5, 71.0], ["M9", 37.5, 75.0], ["M9", 37.5, 79.0], ["M9", 37.5, 83.0],
-    ["M9", 37.5, 117.0], ["M9", 37.5, 121.0], ["M9", 37.5, 125.0], ["M9", 37.5, 129.0], ["M9", 37.5, 133.0],
-    ["M9", 87.5, 17.0], ["M9", 87.5, 21.0], ["M9", 87.5, 25.0], ["M9", 87.5, 29.0], ["M9", 87.5, 33.0],
-    ["M9", 87.5, 67.0], ["M9", 87.5, 71.0], ["M9", 87.5, 75.0], ["M9", 87.5, 79.0], ["M9", 87.5, 83.0],
-    ["M9", 87.5, 117.0], ["M9", 87.5, 121.0], ["M9", 87.5, 125.0], ["M9", 87.5, 129.0], ["M9", 87.5, 133.0],
-    ["M9", 137.5, 17.0], ["M9", 137.5, 21.0], ["M9", 137.5, 25.0], ["M9", 137.5, 29.0], ["M9", 137.5, 33.0],
-    ["M9", 137.5, 67.0], ["M9", 137.5, 71.0], ["M9", 137.5, 75.0], ["M9", 137.5, 79.0], ["M9", 137.5, 83.0],
-    ["M9", 137.5, 117.0], ["M9", 137.5, 121.0], ["M9", 137.5, 125.0], ["M9", 137.5, 129.0], ["M9", 137.5, 133.0],
-    ["M9", 187.5, 17.0], ["M9", 187.5, 21.0], ["M9", 187.5, 25.0], ["M9", 187.5, 29.0], ["M9", 187.5, 33.0],
-    ["M9", 187.5, 67.0], ["M9", 187.5, 71.0], ["M9", 187.5, 75.0], ["M9", 187.5, 79.0], ["M9", 187.5, 83.0],
-    ["M9", 187.5, 117.0], ["M9", 187.5, 121.0], ["M9", 187.5, 125.0], ["M9", 187.5, 129.0], ["M9", 187.5, 133.0],
-    ["M9", 237.5, 17.0], ["M9", 237.5, 21.0], ["M9", 237.5, 25.0], ["M9", 237.5, 29.0], ["M9", 237.5, 33.0],
-    ["M9", 237.5, 67.0], ["M9", 237.5, 71.0], ["M9", 237.5, 75.0], ["M9", 237.5, 79.0], ["M9", 237.5, 83.0],
-    ["M9", 237.5, 117.0], ["M9", 237.5, 121.0], ["M9", 237.5, 125.0], ["M9", 237.5, 129.0], ["M9", 237.5, 133.0],
-    ["M9", 287.5, 17.0], ["M9", 287.5, 21.0], ["M9", 287.5, 25.0], ["M9", 287.5, 29.0], ["M9", 287.5, 33.0],
-    ["M9", 287.5, 67.0], ["M9", 287.5, 71.0], ["M9", 287.5, 75.0], ["M9", 287.5, 79.0], ["M9", 287.5, 83.0],
-    ["M9", 287.5, 117.0], ["M9", 287.5, 121.0], ["M9", 287.5, 125.0], ["M9", 287.5, 129.0], ["M9", 287.5, 133.0],
+    ["M9", 25.0, 17.0], ["M9", 25.0, 21.0], ["M9", 25.0, 25.0], ["M9", 25.0, 29.0], ["M9", 25.0, 33.0],
+    ["M9", 25.0, 67.0], ["M9", 25.0, 71.0], ["M9", 25.0, 75.0], ["M9", 25.0, 79.0], ["M9", 25.0, 83.0],
+    ["M9", 25.0, 117.0], ["M9", 25.0, 121.0], ["M9", 25.0, 125.0], ["M9", 25.0, 129.0], ["M9", 25.0, 133.0],
+    ["M9", 75.0, 17.0], ["M9", 75.0, 21.0], ["M9", 75.0, 25.0], ["M9", 75.0, 29.0], ["M9", 75.0, 33.0],
+    ["M9", 75.0, 67.0], ["M9", 75.0, 71.0], ["M9", 75.0, 75.0], ["M9", 75.0, 79.0], ["M9", 75.0, 83.0],
+    ["M9", 75.0, 117.0], ["M9", 75.0, 121.0], ["M9", 75.0, 125.0], ["M9", 75.0, 129.0], ["M9", 75.0, 133.0],
+    ["M9", 125.0, 17.0], ["M9", 125.0, 21.0], ["M9", 125.0, 25.0], ["M9", 125.0, 29.0], ["M9", 125.0, 33.0],
+    ["M9", 125.0, 67.0], ["M9", 125.0, 71.0], ["M9", 125.0, 75.0], ["M9", 125.0, 79.0], ["M9", 125.0, 83.0],
+    ["M9", 125.0, 117.0], ["M9", 125.0, 121.0], ["M9", 125.0, 125.0], ["M9", 125.0, 129.0], ["M9", 125.0, 133.0],
+    ["M9", 175.0, 17.0], ["M9", 175.0, 21.0], ["M9", 175.0, 25.0], ["M9", 175.0, 29.0], ["M9", 175.0, 33.0],
+    ["M9", 175.0, 67.0], ["M9", 175.0, 71.0], ["M9", 175.0, 75.0], ["M9", 175.0, 79.0], ["M9", 175.0, 83.0],
+    ["M9", 175.0, 117.0], ["M9", 175.0, 121.0], ["M9", 175.0, 125.0], ["M9", 175.0, 129.0], ["M9", 175.0, 133.0],
+    ["M9", 225.0, 17.0], ["M9", 225.0, 21.0], ["M9", 225.0, 25.0], ["M9", 225.0, 29.0], ["M9", 225.0, 33.0],
+    ["M9", 225.0, 67.0], ["M9", 225.0, 71.0], ["M9", 225.0, 75.0], ["M9", 225.0, 79.0], ["M9", 225.0, 83.0],
+    ["M9", 225.0, 117.0], ["M9", 225.0, 121.0], ["M9", 225.0, 125.0], ["M9", 225.0, 129.0], ["M9", 225.0, 133.0],
+    ["M9", 275.0, 17.0], ["M9", 275.0, 21.0], ["M9", 275.0, 25.0], ["M9", 275.0, 29.0], ["M9", 275.0, 33.0],
+    ["M9", 275.0, 67.0], ["M9", 275.0, 71.0], ["M9", 275.0, 75.0], ["M9", 275.0, 79.0], ["M9", 275.0, 83.0],
+    ["M9", 275.0, 117.0], ["M9", 275.0, 121.0], ["M9", 275.0, 125.0], ["M9", 275.0, 129.0], ["M9", 275.0, 133.0],
 ]
 
 # COVERAGE
