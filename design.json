@@ -8,6 +8,7 @@
     "rtl/mem_2p_128x64.sv",
     "rtl/mem_sp_256x128.sv",
     "rtl/mem_sp_256x64.sv",
+    "rtl/bank_lane.sv",
     "rtl/booth_multiplier.sv",
     "rtl/compound_adder.sv",
     "rtl/leading_zero_count.sv",

@@ -3,6 +3,10 @@ Design review
 
 The plan was reviewed by reading it against the requirements, once before any
 design work (R1 to R11) and again on the plan as it then stood (S1 to S5).
+The routed tile of run release-5 was then read (its run records, pictures,
+report excerpts, pending rows, constraints and flow scripts, with nothing
+run), which gave P1 to P9, and the read lanes that followed from P1 were
+reviewed as an architecture change (L1).
 Each finding below has its failing case, its severity, the fix taken into the
 specification, and the test or run that covers it. Every bench run named here
 passes on the current RTL. The bench runs are those of :doc:`verification`.
@@ -84,9 +88,9 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        ``ICGx5``.
      - clock slew at macro pins, 54.5 ps worst at SS on global-route
        parasitics (run release-5); sign-off power on the workload passed on
-       the routed tile, with a VDD drop of 1.97% at the planned bump sites; the
-       VSS drop did not run, since the configuration's VSS sites lie on no
-       VSS strap (run release-5)
+       the routed tile of release-5, with drops of 1.97% on VDD and 1.93% on
+       VSS at the assumed bump sites, each rail's on its own M9 straps
+       (``signoff run --only ir`` on that database)
    * - R10
      - Scan flops and padding put the first core at 53 to 56% utilization.
      - medium
@@ -139,3 +143,91 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - medium
      - ``prs_first`` marks the first beat of every record.
      - run ``core_reset``
+   * - P1
+     - Every bank's read bus ran to the front end in the centre of the band,
+       across the columns in between, where only M6 runs west to east. At
+       the east state column 2,956 nets crossed 3,635 free tracks once
+       placed (81.3%), and global route left 1,865 overflows on M6 there.
+     - high
+     - Read lanes beside the banks (L1), and banks in columns whose middle
+       is open to logic and wiring; a cut budget of the field in the
+       specification, held to half of the free tracks in CI.
+     - cut budget and global route of runs field-2 and lanes-1
+   * - P2
+     - The parameter banks at both ends faced the die edge, the outer state
+       columns faced away from the front end, and the placer packed the
+       logic into the middle 70% of the width at a density of 0.62.
+     - medium
+     - Every column's pins face the front end, the shortest columns stand
+       nearest it, the lanes take the ends, and the placement density is
+       0.50 from the measured padded utilization (42.6%).
+     - placed pictures and global route of runs field-2 and lanes-1
+   * - P3
+     - The ``clk`` tree spread 80.8 ps at SS after the tree but 340.4 ps on
+       global-route parasitics and 355.5 ps routed, with 499 ps of clock
+       slew and 424 trunk nets partly below M5.
+     - high
+     - The tree is built against the resistance of the layers that its nets
+       take and read on its own global routes before signal routing; the
+       leaf nets no longer detour around an overflow.
+     - spread on global-route parasitics, run field-2 (78.5 ps at SS) and
+       run lanes-1
+   * - P4
+     - One detailed-route pass left 91,472 violations, which became 2,270
+       shorts in the GDS.
+     - high
+     - The router runs its full schedule on a global route without overflow,
+       with the count after each pass in the run record.
+     - run lanes-1
+   * - P5
+     - Func mode timed the scan lockup latches into the fabric stages at
+       -410.9 ps, since the func SDC left the fabric clock's relation to the
+       flow, and gave ``scan_in`` and ``scan_out`` no budgets.
+     - medium
+     - The func SDC bounds every path from ``clk`` to ``fab_clk`` by one
+       fabric period with no hold check, and bounds the scan ports like the
+       resets; shift mode times both.
+     - ``signoff run --only slack,constrained,exceptions,sdc`` on
+       release-5's database: the bounded paths meet their bound, worst
+       +0.728 ns at ``scan_out[1]``
+   * - P6
+     - The host port's crossing entries matched nothing, since ``clk`` and
+       ``ctl_clk`` are declared related, and two constant AXI response bits
+       had no entry.
+     - low
+     - One model: the two clocks are one synchronous 2:1 system and the
+       toggle handshake is timed as ordinary paths; an allowance for
+       ``axi_bresp[0]`` and ``axi_rresp[0]`` (OKAY or SLVERR only).
+     - ``signoff run --only crossings,structure`` on release-5's database
+   * - P7
+     - Each new checkout restarted the flow from synthesis, because make
+       compared file dates, so a session afforded one run.
+     - medium
+     - Every stage is keyed on the content of its inputs and its upstream
+       key; global placement and detailed route also on the thread count.
+     - a fresh clone with the build folder kept ran no stage
+   * - P8
+     - The specification still planned about 48,000 cells against 83,181 at
+       synthesis.
+     - low
+     - The planned size is the measured count, with the first estimate kept
+       and the reason it was low.
+     - the specification's Sizes section
+   * - P9
+     - Synthesis re-encoded ``u_chan_seq``'s state, so the sign-off register
+       comparison left 62 RTL registers unpartnered, and the IR check never
+       analysed VSS, whose assumed bump sites lay on VDD straps.
+     - medium
+     - Synthesis keeps every state encoding; each rail's bump sites lie on
+       its own M9 straps.
+     - run lanes-1 (rtl), ``signoff run --only ir`` on release-5's database
+   * - L1
+     - With the read data of the 20 banks in full at the front end, no
+       arrangement of the banks kept the field's cut budget under half of
+       the free tracks (72.6% at best, run field-2).
+     - high
+     - Read lanes of 32 bits per side and group, selected one cycle ahead
+       beside the banks; the store writes one bank word per side and cycle;
+       no cycle added per channel, and the units' lane turns never meet.
+     - every bench run (step of 40,268 cycles unchanged), the lane-turn
+       assertions, mutants and coverage; cut budget of run lanes-1 (41.9%)

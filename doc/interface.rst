@@ -330,7 +330,9 @@ Where requests meet:
   ordered by the host port: requests are handled one at a time in arrival
   order.
 * Host read and store on one state address in one cycle: the host may see the
-  old or the new word; the order is free.
+  old or the new word; the order is free. The store writes a channel's
+  record one bank word at a time over 12 cycles, so reads of several words
+  of a channel that meet its store can see some words old and some new.
 * Read and write of one address in one cycle on a two-port bank: the read
   returns the old word in the project's macro model; the design never issues
   both from the solver.

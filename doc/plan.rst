@@ -469,6 +469,12 @@ pass covers load, program and overhead, and at three lanes the step stays
 within 45,000 cycles. The measured figure is the workload's
 ``FIGURE step_cycles``.
 
+The read lanes add no cycle to a channel's front end. The conductance unit
+keeps its schedule, and the valve positions, ready from cycle 9 after the
+first bank reads, are first used in cycle 14. The store writes the state
+record during its result reads and ends in the cycle of the first beat,
+where the single write was before.
+
 Clocks and modes
 ----------------
 
@@ -490,10 +496,13 @@ Clocks and modes
      - fabric: the two 256-bit stages only, asynchronous to both
 
 ``clk`` and ``ctl_clk`` are timed as one synchronous 2:1 system, with the same
-time origin. Host requests and responses still cross between them by toggle
-handshakes with two-stage synchronizers, so that the crossing does not depend
-on the alignment of the two clocks at the tile. No signal passes between the
-fabric domain and the others.
+time origin, so no path between them is a clock-domain crossing. Host
+requests and responses pass between them by toggle handshakes, each received
+by two flops in a row (``bit_sync``), and these paths are timed like any
+other between the two clocks. No functional signal passes between the fabric
+domain and the others. The scan chains that enter the fabric stages do so
+through lockup latches, and in ``func`` mode those paths are bounded to one
+``fab_clk`` period, because the clocks are asynchronous.
 
 In ``shift`` mode the three clocks run at 10 ns in phase, ``scan_en`` is 1 and
 both resets are held inactive. There are eight scan chains. Every clock gate
@@ -559,7 +568,7 @@ Memories
    * - command
      - ``fakeregfile_128x64``
      - 4
-     - banks 0 and 1 hold even steps (bits 63:0 and 127:64), banks 2 and 3
+     - banks 0 and 2 hold even steps (bits 63:0 and 127:64), banks 1 and 3
        odd steps; address is the beat
    * - parameter
      - ``fakeram_256x128`` (single port)
@@ -579,6 +588,102 @@ only after its load has read it, and steps do not overlap. A host read that
 meets a store on one address may see either word, as :doc:`interface` states.
 The kit's Liberty for the macros is typical only, so timing derates it by 10%
 at every corner.
+
+Read lanes and write buses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks stand on both sides of the front end. Of each group the lower half
+of the banks is west (state 0 to 3, parameter and compliance 0 and 1, command
+0 and 1) and the upper half east. Over the banks only M6 is open. When every
+bank's read data ran to the front end in full (512 bits of state, 512 of
+parameters, 256 each of compliance and commands, and the 512-bit state write
+besides), the wires that cross the bank field exceeded the free tracks, and
+global routing of release-5 overflowed where they cross. No arrangement of
+the 20 banks fixed that, so the read data now stay beside the banks and each
+side sends the front end only the words that the units take in each cycle.
+
+Each side of a group has read lanes of 32 bits (``bank_lane``). A lane's
+select names one word of the side for the next cycle and is registered
+beside the banks, so only an AND-OR lies between the wrappers' read
+registers and the lane. A lane whose word is on the other side is 0, and the
+front end ORs the two sides. The load unit reads the state and parameter
+banks in every cycle of a channel's computation at one address, so the
+wrappers hold the whole record and a lane can show any word of it in any
+cycle from the third on.
+
+.. list-table:: Lanes and write buses, per side
+   :header-rows: 1
+
+   * - group
+     - read
+     - write
+     - users
+   * - state
+     - lanes A and B, 64 bits
+     - 64 bits, one bank word a cycle
+     - A: conductance unit (stage A), compliance unit, load unit (words 12
+       to 15), host reads; B: conductance unit (stage B), compliance unit
+   * - parameter
+     - lanes A and B, 64 bits
+     - 128 bits of host data, shared with compliance
+     - A: conductance unit; B: load and compliance units (word 29),
+       conductance unit (``dp_lam``), host reads
+   * - compliance
+     - one lane per bank, 64 bits
+     - 64 of the same host data bits
+     - compliance search, conductance unit (``cap``), host reads
+   * - command
+     - 64 bits, the step's bank of the side
+     - 64 bits from the ingress
+     - load unit, conductance unit (pedal and pump codes)
+
+The units take the state and parameter lanes in turns that the schedule
+fixes, counted from the cycle of the channel's first bank reads (cycle 0).
+In all other cycles the lanes belong to the conductance unit.
+
+.. list-table:: Lane turns
+   :header-rows: 1
+
+   * - cycle
+     - state A
+     - state B
+     - parameter B
+   * - 2
+     - word 1 (compliance unit)
+     - word 2 (compliance unit)
+     - word 29 (load and compliance units)
+   * - 3
+     - word 6 (compliance unit)
+     - word 7 (compliance unit)
+     -
+   * - 4
+     - conductance unit
+     - conductance unit
+     - word 16 (conductance unit)
+   * - 5
+     - word 15 (load unit)
+     - free
+     -
+   * - 6 to 8
+     - words 12 to 14 (load unit)
+     - free
+     -
+
+The compliance unit keeps the four caliper pressures for its search, and the
+load unit forms the valve positions in cycles 6 to 8. The conductance unit
+decodes each slot a cycle ahead for its lane selects and uses neither state
+lane in cycles 5 to 10. A host read takes its word from state lane A,
+parameter lane B or the bank's compliance lane two cycles after the bank
+read. The host reads only in a cycle without a solver read of that group
+(compliance: that bank), and the solver's first turn comes two cycles after
+its first read, so the turns never meet. A compliance lane shows the bank
+word's low half (``p_lo``) unless a capacitance read or a host read names the
+high half. The command lanes show the bank of the step's parity, so the
+beat's bits 63:0 come from the west and 127:64 from the east.
+
+The store writes the state record as eight bank words, at most one on each
+side in a cycle, while it reads the lane's results (see Bank access). A host
+writes one bank word at a time over its side's bus.
 
 Sizes
 -----
@@ -629,9 +734,14 @@ carry tree. Synthesis of commit c6c0f21 (run trial-place-2) gives 83,247
 cells: a lane 18,048, the conductance unit 10,864, the load unit 4,518 and
 the host port 3,538, with the other units as above.
 
-Three lanes is the smallest count that the step allows, and it is the nearest
-to the planned 48,000 cells. The tile is 73% over that figure, and we do not
-cut function to reach it. The step takes 40,268 cycles at three lanes against
+The planned size of the tile is the measured count, about 83,200 cells at
+synthesis with three lanes, which placement, the clock trees and repair take
+to about 97,000 (run release-5). The first estimate, about 48,000 cells,
+counted a lane at 11,800 cells with a 4,800-cell register file and the
+conductance unit at 3,000. The register file's three read multiplexers, the
+inverter behind nearly every flop and the conductance unit's own FMA and
+inverse square root were missing from it. Three lanes is the smallest count
+that the step allows. The step takes 40,268 cycles at three lanes against
 45,000 (run ``workload``), so a fourth lane is not needed. The cell area after scan
 replacement is 14,218 um2 and the macros 11,798 um2 (run trial-place-2), so
 the core at 52% starting utilization is 316.4 by 158.2 um (50,067 um2) and
@@ -647,20 +757,187 @@ so the freeze changes nothing in it. The die stays at 320.8 by 162.5 um
 for the frozen netlist. From here on an RTL change needs a reason from a
 report, a review or a failing test, and coverage runs in CI.
 
+The read lanes (see Memories) are such a change, for the overflow that global
+routing of release-5 left over the bank field. Synthesis with the same
+scripts gives 82,265 cells against 83,232 for the frozen RTL. The host port
+loses its read multiplexer over all 40 bank words (3,538 to 1,363 cells) and
+the conductance unit its 32-word stage A multiplexer (10,788 to 10,116). The
+16 lanes add 1,904 cells, the compliance unit's caliper pressures 38 and the
+store's write sequence 85.
+
 Floorplan
 ---------
 
-The core is 316.4 by 158.2 um, with the long axis west to east. The SRAM
-field is one band across the middle, as tall as a parameter bank (84 um), with
-logic rows above and below. The front end sits in the centre of the band; the
-lanes take the four corners beside it. Streams and the core clock enter on the
-north edge, AXI4-Lite and scan on the south edge, ``fab_clk`` and ``fab_in``
-on the west edge and ``fab_out`` on the east edge. The two fabric stages stand
-in the channels near one and two thirds of the width. Each fabric bit keeps
-one M6 track across the tile. Its pins lie on that track and both stage
-registers in the row nearest to it, so the 256 bits are spread over about
-66 um of the band's height and every segment runs straight. Utilization
-means standard-cell plus macro area over core area and starts at 52%.
+The core is 316.4 by 158.2 um, with the long axis west to east. The front
+end (load, store, conductance and compliance units, sequencer, host port,
+ingress and egress) takes the middle 60 um of the width. The banks stand in
+five columns on each side of it, and the lanes take the rest of the core
+towards the west and east edges and whatever the columns leave free. Each
+column holds two banks, one against the south edge of the core and one
+against the north edge, with its pin edge towards the front end, so the
+middle of every column is open to logic and to west-east wiring on M2, M4 and
+M6. Over a bank only M6 runs west to east.
+
+.. list-table:: Bank columns, from the front end outwards (west side; the east side mirrors it with banks 4 to 7, command 2 and 3, compliance and parameter 2 and 3)
+   :header-rows: 1
+
+   * - column
+     - south bank
+     - north bank
+     - width, um
+     - blocked height, um
+   * - 1
+     - state 0
+     - state 1
+     - 8.36
+     - 67.2
+   * - 2
+     - state 2
+     - state 3
+     - 8.36
+     - 67.2
+   * - 3
+     - command 0
+     - command 1
+     - 8.36
+     - 67.2
+   * - 4
+     - compliance 0
+     - parameter 0
+     - 16.72
+     - 126.0
+   * - 5
+     - compliance 1
+     - parameter 1
+     - 16.72
+     - 126.0
+
+The columns with the shortest banks stand nearest the front end, where the
+most wires pass them. Columns are 7.5 um apart, which leaves at least one M5
+strap pitch between the 1 um halos, so that a strap of the power grid falls
+in every gap. Each gap holds the read registers of the wrappers whose pins
+face it and, on each side, the read lanes of that side (``gen_side[0]`` west,
+``gen_side[1]`` east) are placed beside the banks by the placer, since their
+inputs are the banks' whole read data and only the lanes go on to the front
+end. The field spans x = 34.3 to 286.5 um, which leaves the lanes 32 um at
+each end.
+
+Streams and the core clock enter on the north edge, AXI4-Lite and scan on the
+south edge, ``fab_clk`` and ``fab_in`` on the west edge and ``fab_out`` on the
+east edge. The two fabric stages stand in the gaps nearest one and two thirds
+of the width (x = 99.6 and 215.6 um). Each fabric bit keeps one M6 track across
+the tile. Its pins lie on that track and both stage registers in the row
+nearest to it, so the 256 bits are spread over the height of the field and
+every segment runs straight. Utilization means standard-cell plus macro area
+over core area and starts at 52%. Cells with their padding fill about 43% of
+the free core after placement, so the placer spreads them at a density of
+0.50 over the whole core.
+
+Cut budget
+~~~~~~~~~~
+
+Every column is a cut line for west-east wiring. A net crosses it when its
+pins lie on both sides. Before placement each cell counts where its unit
+belongs (a wrapper at its bank's pin edge, even lanes west and odd lanes
+east, everything else in the front end), and synthesis names only registers
+after their unit, so an unnamed gate joins the unit of most of its
+neighbours. The free tracks of a cut are the M4 tracks outside the banks that
+it passes and the M6 tracks of the whole height, less the reserved M6 tracks
+and the fabric's 256. M2 carries the cells' own wiring and is not counted. A
+cut may take at most half of its free tracks. ``make cuts`` counts them with
+``flow/cut_budget.tcl`` on the floorplan, which CI holds to that share, and
+again on the global placement, where cells of the front end and the lanes
+also spread over the open middle of the columns and global route judges the
+result.
+
+.. list-table:: Cut budget of the floorplan (run lanes-1, before placement)
+   :header-rows: 1
+
+   * - cut at x, um
+     - column
+     - nets across
+     - free M4
+     - free M6
+     - share
+   * - 50.1
+     - west 5
+     - 200
+     - 761
+     - 1,649
+     - 8.3%
+   * - 74.4
+     - west 4
+     - 728
+     - 761
+     - 1,649
+     - 30.2%
+   * - 94.4
+     - west 3
+     - 726
+     - 1,986
+     - 1,649
+     - 20.0%
+   * - 110.3
+     - west 2
+     - 882
+     - 1,986
+     - 1,649
+     - 24.3%
+   * - 126.2
+     - west 1
+     - 1,279
+     - 1,986
+     - 1,649
+     - 35.2%
+   * - 132.2
+     - front end, west
+     - 1,268
+     - 3,386
+     - 1,649
+     - 25.2%
+   * - 188.6
+     - front end, east
+     - 1,499
+     - 3,386
+     - 1,649
+     - 29.8%
+   * - 194.6
+     - east 1
+     - 1,522
+     - 1,986
+     - 1,649
+     - 41.9%
+   * - 210.5
+     - east 2
+     - 1,070
+     - 1,986
+     - 1,649
+     - 29.4%
+   * - 226.3
+     - east 3
+     - 911
+     - 1,986
+     - 1,649
+     - 25.1%
+   * - 246.4
+     - east 4
+     - 946
+     - 761
+     - 1,649
+     - 39.3%
+   * - 270.6
+     - east 5
+     - 395
+     - 761
+     - 1,649
+     - 16.4%
+
+With every bank's read data running to the front end in full, the same
+columns gave 72.6% at the inner state columns (run field-2), and the earlier
+floorplan, one band across the middle with the front end in its centre, 70.2%
+before placement and 81.3% once placed at x = 203 um. Global route of that
+placement after the tree left 1,865 overflows on M6 there (run release-5).
+The read lanes took the worst cut to 41.9%.
 
 Unit interfaces
 ---------------
@@ -710,11 +987,11 @@ without a solver request on that bank. The solver side presents:
      - load unit
      - read all eight state banks at one address; data on the wrappers'
        ``rd_data`` two cycles later
-   * - ``st_wr_en``, ``st_wr_addr[6:0]``, ``st_wr_data[511:0]``,
+   * - ``st_wr_en[7:0]``, ``st_wr_addr[6:0]``, ``st_wr_data[127:0]``,
        ``st_wr_flag_only``
      - store unit
-     - write a state record; with ``st_wr_flag_only`` only word 15 (bank 7,
-       bits 63:32)
+     - write bank k with the bank word of its side (west in bits 63:0); with
+       ``st_wr_flag_only`` only word 15 (bank 7, bits 63:32)
    * - ``prm_en``, ``prm_addr[7:0]``
      - load unit
      - read all four parameter banks at one address
@@ -722,9 +999,19 @@ without a solver request on that bank. The solver side presents:
      - compliance unit
      - read compliance bank w at ``cmp_addr[8w+7:8w]``
 
-Read data reach both the solver and the host port from the wrappers'
-``rdata`` directly. The command banks are written by the ingress and read by
-the load unit, and the host does not reach them.
+Each lane select is ``{valid, word}`` for the next cycle, 0 while a unit
+does not use the lane, and the top ORs the units' selects. State words are
+numbered 0 to 15 as in the record, parameter words as 4 bank + offset within
+the half being read. The store's writes follow its result reads: in read
+cycle c (the lane's word 57 + c arrives) the last two results hold words
+c - 3 and c - 2, so west bank k is written in cycle 2k + 3, east banks 4 and
+5 in cycles 11 and 13, and banks 6 and 7 (positions and word 15, from the
+sequencer) in cycles 2 and 4. Cycle 13 is that of the first beat, where the
+whole record was written before. The command banks are written by the
+ingress and read by the load unit, and the host does not reach them.
+
+``bank_lane``: ``select_valid`` and ``select_word`` for the next cycle,
+``words`` from the side's wrappers, ``lane[31:0]``.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~

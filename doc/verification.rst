@@ -289,15 +289,16 @@ Equivalent mutants
 These change no port in any cycle, so no bench can catch them:
 
 * Slot bit 5 stuck at 1 in the decode of slot 40 for ``b_word`` (conductance
-  unit before the seven-cycle rounds). Slot 8 is the only other value that
-  then matches, and it sets ``b_word`` to 6 in place of 0. The operation
-  staged in slot 8 selects ``B_ONE`` and ``C_ZERO``, so ``stage_b`` of that
-  cycle reaches no operand. The full bench passes with this change applied by
-  hand.
+  unit before the seven-cycle rounds, now ``next_b_word``). Slot 8 is the
+  only other value that then matches, and it sets the word to 6 in place of
+  0. The operation staged in slot 8 selects ``B_ONE`` and ``C_ZERO``, so no
+  select of state lane B is made for it and ``stage_b`` of that cycle reaches
+  no operand. The full bench passes with this change applied by hand.
 * The test enable of the clock gate of store result 10 or 11 inverted. The
-  register then loads in every cycle, but results 10 and 11 (the LPA volumes)
-  are read only by the state write, which takes them at the first edge of
-  beat 0, and they are not in the pressure record.
+  register then loads in every cycle, but results 10 and 11 are read only by
+  the state writes. These fall in read cycles where the two registers shift
+  anyway, and in the cycle after the last one, when they still hold the words
+  of that shift. Neither is in the pressure record.
 * ``active`` inverted as the hold condition of the reciprocal unit (control
   draw). After its write in step 14 the unit keeps counting and writes
   ``result`` again every 16 cycles, but the lane takes the result only in the
@@ -325,6 +326,13 @@ significant bits, and an addend whose bit 13 is shifted below the window still
 has its hidden bit inside it, which sets the same round and sticky bits. The
 same mutant in a lane FMA, where full products meet small addends, is not
 equivalent.
+
+The draw on the RTL with the read lanes (see :doc:`plan`, Memories) caught 29
+of 30 over all modules and 20 of 20 in control logic, with the same survivor.
+An earlier draw on that RTL also left the store's ``last_write`` stuck at 1
+and ``store_hold`` inverted. Both only move the start of a lane that waits
+on the store, which the schedule never makes wait, so ``last_write`` was
+removed: the last state write needs neither the lane nor its context.
 
 Each new check was first seen to fail on its mutant, applied by hand to a
 scratch copy of the RTL (of the first integration for the three mutants, of
@@ -380,6 +388,10 @@ counted.
      - 100% (1,528 of 1,528)
      - 100% (824 of 824)
      - none
+   * - read lanes, with the exclusions below
+     - 100% (1,584 of 1,584)
+     - 100% (845 of 845)
+     - none
 
 The holes of the first list and what closed them:
 
@@ -414,8 +426,8 @@ The sign-off configuration excludes them with these reasons:
 
 * ``chan_seq``, the ``else`` of ``READY``: a lane enters ``READY`` at the
   earliest 31 cycles after the store took its last channel (dispatch and the
-  29-pair load), while the store holds the lane's result port for 14 cycles
-  (13 reads and the state write).
+  29-pair load), while the store holds the lane's result port for 13 cycles
+  (its reads; before the read lanes, 14 with the state write).
 * ``chan_seq`` and ``chan_store``, ``default`` of the state ``case``: the
   enumerations have six and five codes, reset sets a legal code and every
   assignment is a named code.
@@ -469,7 +481,8 @@ Every run ends with ``BENCH PASS``.
 
 Under the sign-off command, with the coverage builds beside it on three
 cores, the same runs took 46 s of wall time. The workload gives ``FIGURE
-step_cycles 40268`` at three lanes, against the budget of 45,000 cycles. A
+step_cycles 40268`` at three lanes, against the budget of 45,000 cycles, and
+the same with the read lanes, which add no cycle to a channel. A
 host access takes 18 (write) to 20 (read) ``clk`` cycles from its request to
 its response. ``backpressure`` also passes with seeds 2 to 4 and ``edge`` with
 seed 2. The runs with random start values and further seeds were made on the

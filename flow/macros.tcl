@@ -34,89 +34,72 @@ proc bank {kind index} {
     return [dict get $banks "$kind $index"]
 }
 
-proc column_width {column} {
-    return [microns [[[bank {*}[lrange $column 0 1]] getMaster] getWidth]]
-}
-
-# BAND
-# One band of banks across the middle of the core, as tall as a parameter
-# bank, with logic rows north and south of it.
+# FIELD
+# The banks stand in columns on both sides of the front end, which holds the
+# load, store, conductance and compliance units where every read bus ends.
+# Each column holds two banks, one against the south edge of the core and
+# one against the north edge, with the pin edges towards the front end. The
+# middle of every column stays open, so that the buses of the outer columns
+# pass the inner ones on M4 and M6 over logic rows rather than on M6 alone
+# over a bank. Columns with the shortest banks stand nearest the front end,
+# where the most buses pass them. The lanes, whose ports are narrow, take
+# the rest of the core towards the west and east edges.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_x1 [microns [$core xMax]]
 set core_y0 [microns [$core yMin]]
+set core_y1 [microns [$core yMax]]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-set band_y0 [expr {$core_y0 + $row_height * round(($core_height - $band_height) / 2 / $row_height)}]
-set band_y1 [expr {$band_y0 + $band_height}]
+set middle [expr {$core_x0 + $core_width / 2}]
 
-# COLUMNS
-# A column is one bank or a stacked pair, from the band's south edge up.
-# Columns stand in back-to-back pairs: the west column as drawn, with its
-# pins on its west edge, and the east one mirrored, so that each channel
-# between pairs is faced by the pins of two columns. The parameter banks
-# stand at both ends and the state banks face the front end in the centre.
-set west_pairs {
-    {{prm 0} {prm 1}}
-    {{cmp 0 cmp 1} {cmd 0 cmd 1}}
-    {{state 0 state 1} {state 2 state 3}}
-}
-set east_pairs {
-    {{prm 3} {prm 2}}
-    {{cmp 3 cmp 2} {cmd 3 cmd 2}}
-    {{state 7 state 6} {state 5 state 4}}
+proc column_width {column} {
+    global site_width
+    set width 0.0
+    foreach {kind index} $column {
+        set width [expr {max($width, [microns [[[bank $kind $index] getMaster] getWidth]])}]
+    }
+    return [expr {$site_width * ceil($width / $site_width)}]
 }
 
 proc place_column {column x orientation} {
-    global band_y0
-    set y $band_y0
-    foreach {kind index} $column {
-        set inst [bank $kind $index]
+    global core_y0 core_y1 row_height
+    lassign $column south_kind south_index north_kind north_index
+    set south [bank $south_kind $south_index]
+    set north [bank $north_kind $north_index]
+    set north_y [expr {$core_y1 - [microns [[$north getMaster] getHeight]]}]
+    set north_y [expr {$core_y0 + $row_height * floor(($north_y - $core_y0) / $row_height)}]
+    foreach inst [list $south $north] y [list $core_y0 $north_y] {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
         $inst setPlacementStatus FIRM
-        set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
     }
 }
 
-# West half from the west edge, east half from the east edge, each pair
-# behind a channel; the channels are kept for the fabric fences.
-# Width beyond the banks and the front end goes to the six channels evenly,
-# which also keeps the fabric channels near thirds of the width.
-set bank_width 0.0
-foreach pair [concat $west_pairs $east_pairs] {
-    foreach column $pair {
-        set bank_width [expr {$bank_width + $site_width * ceil([column_width $column] / $site_width)}]
-    }
+# COLUMNS
+# The kit's banks have their pins on the west edge, so the west columns are
+# mirrored. Between two columns is a gap for the wrappers' read registers
+# and the pin escapes; the gaps near one and two thirds of the width also
+# take the fabric stages.
+set gaps {}
+set x [expr {$site_width * round(($middle - $front_end_width / 2) / $site_width)}]
+foreach column $west_columns {
+    set x [expr {$x - [column_width $column]}]
+    place_column $column $x MY
+    lappend gaps [list [expr {$x - $column_gap}] $x]
+    set x [expr {$x - $column_gap}]
 }
-set channel_width [expr {max($channel_width, ($core_width - $bank_width - $front_end_width) / 6)}]
-set channel_width [expr {$site_width * floor($channel_width / $site_width)}]
-set channels {}
-set x [expr {$core_x0 + $channel_width}]
-foreach pair $west_pairs {
-    lassign $pair outer inner
-    place_column $outer $x R0
-    set x [expr {$x + $site_width * ceil([column_width $outer] / $site_width)}]
-    place_column $inner $x MY
-    set x [expr {$x + $site_width * ceil([column_width $inner] / $site_width)}]
-    lappend channels [list $x [expr {$x + $channel_width}]]
-    set x [expr {$x + $channel_width}]
-}
-set front_x0 [lindex $channels end 0]
+set west_end $x
 
-set x [expr {$core_x1 - $channel_width}]
-foreach pair $east_pairs {
-    lassign $pair outer inner
-    set x [expr {$x - $site_width * ceil([column_width $outer] / $site_width)}]
-    place_column $outer $x MY
-    set x [expr {$x - $site_width * ceil([column_width $inner] / $site_width)}]
-    place_column $inner $x R0
-    lappend channels [list [expr {$x - $channel_width}] $x]
-    set x [expr {$x - $channel_width}]
+set x [expr {$site_width * round(($middle + $front_end_width / 2) / $site_width)}]
+foreach column $east_columns {
+    place_column $column $x R0
+    set x [expr {$x + [column_width $column]}]
+    lappend gaps [list $x [expr {$x + $column_gap}]]
+    set x [expr {$x + $column_gap}]
 }
-set front_x1 [lindex $channels end 1]
-set channels [lreplace $channels 2 2]
-set channels [lreplace $channels end end]
-puts [format "band %.2f to %.2f um, channels %.2f um, front end %.2f to %.2f um" $band_y0 $band_y1 $channel_width $front_x0 $front_x1]
+set east_end $x
+puts [format "bank field %.2f to %.2f um, front end %.2f um wide, lanes %.2f um west and %.2f um east" \
+    $west_end $east_end $front_end_width [expr {$west_end - $core_x0}] [expr {$core_x1 - $east_end}]]
 
 # KEEP-OUTS
 # A hard blockage over each bank and its halo keeps cells off its pin edge.
@@ -134,10 +117,11 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # FABRIC FENCES
-# Each fabric stage is fenced in the channel nearest one and two thirds of
-# the width. Its registers stand at the channel's west edge, each in the row
-# of its bit's track, so that the bus crosses in straight lines. Packed into
-# a 15.6 by 6.8 um block in the middle of the band, the 512 nets of a stage
+# Each fabric stage is fenced in the gap between columns nearest one and two
+# thirds of the width. Its registers stand at the gap's west edge, each in
+# the row of its bit's track, so that the bus crosses in straight lines.
+# Packed into a 15.6 by 6.8 um block in the middle of the band of an earlier
+# floorplan, the 512 nets of a stage
 # could not reach their pins, and detailed routing met 116,000 violations
 # there. The placer does not handle fences here (GPL-0302), so the registers
 # are placed by script and stay fixed while the rest is placed around them.
@@ -185,19 +169,13 @@ proc first_slot {row x0 x1 width} {
     return ""
 }
 
-set fence_rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= [ord::microns_to_dbu $band_y0] && [$box yMax] <= [ord::microns_to_dbu $band_y1]} {
-        lappend fence_rows $row
-    }
-}
+set fence_rows [$block getRows]
 
 set site_dbu [ord::microns_to_dbu $site_width]
 foreach stage {u_fab_stage1 u_fab_stage2} fraction {1 2} {
     set target [expr {$core_x0 + $core_width * $fraction / 3.0}]
-    set nearest [lindex [lsort -real -index 0 [lmap channel $channels {
-        list [expr {abs(([lindex $channel 0] + [lindex $channel 1]) / 2 - $target)}] {*}$channel
+    set nearest [lindex [lsort -real -index 0 [lmap gap $gaps {
+        list [expr {abs(([lindex $gap 0] + [lindex $gap 1]) / 2 - $target)}] {*}$gap
     }]] 0]
     set x0 [ord::microns_to_dbu [expr {[lindex $nearest 1] + $macro_halo}]]
     set x1 [ord::microns_to_dbu [expr {[lindex $nearest 2] - $macro_halo}]]
@@ -232,7 +210,7 @@ foreach stage {u_fab_stage1 u_fab_stage2} fraction {1 2} {
             }
         }
         if {$x eq ""} {
-            error "$stage: no site in the channel for [plain_name $inst]"
+            error "$stage: no site in the gap for [plain_name $inst]"
         }
         set row_y [[$row getBBox] yMin]
         $inst setOrient [$row getOrient]

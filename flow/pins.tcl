@@ -25,12 +25,12 @@ proc ports {pattern} {
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set middle [expr {$die_width / 2}]
-set band_y0 1e9
-set band_y1 0
+set field_y0 1e9
+set field_y1 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set band_y0 [expr {min($band_y0, [microns [[$inst getBBox] yMin]])}]
-        set band_y1 [expr {max($band_y1, [microns [[$inst getBBox] yMax]])}]
+        set field_y0 [expr {min($field_y0, [microns [[$inst getBBox] yMin]])}]
+        set field_y1 [expr {max($field_y1, [microns [[$inst getBBox] yMax]])}]
     }
 }
 
@@ -49,7 +49,7 @@ set_io_pin_constraint -pin_names [concat [ports ctl_clk] [ports ctl_rst_n] [port
 set_io_pin_constraint -pin_names [ports scan_*] -region bottom:[expr {$middle + 55}]-[expr {$middle + 75}]
 
 # FABRIC
-# On M6, the west-east layer over the band, each bit on its own track.
+# On M6, the west-east layer over the banks, each bit on its own track.
 foreach side {west east} bus {fab_in fab_out} x [list 0 [microns [$die dx]]] {
     set bits [lsort -dictionary [ports $bus*]]
     foreach bit $bits y [fabric_bit_tracks $block [llength $bits]] {
@@ -57,7 +57,7 @@ foreach side {west east} bus {fab_in fab_out} x [list 0 [microns [$die dx]]] {
             -pin_size {0.128 0.032} -force_to_die_boundary
     }
 }
-set_io_pin_constraint -pin_names [ports fab_clk] -region left:$band_y0-$band_y1
+set_io_pin_constraint -pin_names [ports fab_clk] -region left:$field_y0-$field_y1
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 

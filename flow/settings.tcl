@@ -53,9 +53,31 @@ set aspect_ratio 2.0
 set core_margin 2.16
 
 # MACROS
-set band_height 84.0
-set channel_width 10.0
+# Columns from the front end outwards, each a south and a north bank.
+set west_columns {
+    {state 0 state 1}
+    {state 2 state 3}
+    {cmd 0 cmd 1}
+    {cmp 0 prm 0}
+    {cmp 1 prm 1}
+}
+set east_columns {
+    {state 4 state 5}
+    {state 6 state 7}
+    {cmd 2 cmd 3}
+    {cmp 2 prm 2}
+    {cmp 3 prm 3}
+}
 set front_end_width 60.0
+# A gap holds at least one M5 strap pitch (5.376 um) between the halos, so
+# that a strap of the grid falls in it. In narrower gaps the grid generator
+# added straps of its own between the banks, off the reserved-track pattern.
+set column_gap 7.5
+# Share of a cut's free west-east tracks that the nets across it may take,
+# so that the cells' own wiring keeps the rest. On the placement of run
+# release-5 the worst cut took 81.3%, and global route left 1,865 overflows
+# on M6 there.
+set cut_share 0.5
 set macro_halo 1.0
 
 # RULES
@@ -63,7 +85,10 @@ set reserved_every 4
 set trunk_layers {M5 M7}
 
 # PLACEMENT
-set place_density 0.62
+# Cells with their padding filled 42.6% of the free core after detailed
+# placement (run release-5), and the tree and repairs add about a tenth.
+# At 0.62 the placer packed the logic into the middle 70% of the width.
+set place_density 0.50
 
 # ROUTING
 # Global router's share of tracks held back, by layer (see route_global.tcl).
@@ -79,26 +104,26 @@ set layer_adjustments {M2-M5 0.25}
 set route_hold_iterations 0
 # Delay cell for a hold endpoint that repair leaves.
 set hold_pin_cell HB1xp67_ASAP7_75t_R
-# Passes of the detailed router; a pass of the full tile took 77 minutes on
-# eight threads in run release-2 and 55 to 70 minutes on twelve. The second
-# pass on release-2's guides took the count only from 226,601 to 171,809
-# (run release-4), so one pass serves until the guides are cleaner.
-set droute_passes 1
+# Passes of the detailed router: its full schedule, which ends early once a
+# pass leaves no violation. One pass of the star floorplan's tile took 38
+# minutes on twelve threads and left 91,472 violations (run release-5).
+set droute_passes 64
 # Extra passes of the global router against overflow; each took about two
 # minutes on the full tile.
 set congestion_passes 10
 
 # FABRIC
 # Each fabric bit keeps one M6 track across the tile, south to north in bit
-# order and centred on the macro band. The pins and both stage registers of
-# the bit sit on that track, so that every segment runs straight.
+# order and spread over the height of the bank field. The pins and both
+# stage registers of the bit sit on that track, so that every segment runs
+# straight.
 proc fabric_bit_tracks {block count} {
-    set band_y0 1e9
-    set band_y1 0
+    set field_y0 1e9
+    set field_y1 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            set band_y0 [expr {min($band_y0, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
-            set band_y1 [expr {max($band_y1, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+            set field_y0 [expr {min($field_y0, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
+            set field_y1 [expr {max($field_y1, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
         }
     }
     set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M6]]
@@ -107,7 +132,7 @@ proc fabric_bit_tracks {block count} {
         lassign [$grid getGridPatternY $index] origin lines step
         for {set line 0} {$line < $lines} {incr line} {
             set y [ord::dbu_to_microns [expr {$origin + $line * $step}]]
-            if {$y > $band_y0 && $y < $band_y1} {
+            if {$y > $field_y0 && $y < $field_y1} {
                 lappend tracks $y
             }
         }

@@ -9,17 +9,17 @@ module chan_load (
 
   output logic         st_rd_en,
   output logic [6:0]   st_rd_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [511:0] st_rd_data,   // words 12 to 15
-  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [4:0]   st_select,    // state lane A, words 12 to 15
+  input  logic [31:0]  st_word,
   output logic         prm_en,
   output logic [7:0]   prm_addr,
+  output logic [4:0]   prm_select,   // parameter lane B, word 29
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [511:0] prm_rdata,    // slew limit of word 29
+  input  logic [31:0]  prm_word,     // slew limit
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   cmd_rd_en,
   output logic [6:0]   cmd_rd_addr,
-  input  logic [255:0] cmd_rd_data,
+  input  logic [127:0] cmd_beat,
 
   output logic         nb_valid,
   output logic [6:0]   nb_channel,
@@ -41,10 +41,8 @@ module chan_load (
 
   logic         pending;
   logic         computing;
-  logic [4:0]   lead;
+  logic [7:0]   lead;
   logic [7:0]   slew;
-  logic [2:0]   chunk_select;
-  logic [31:0]  previous;
   logic [31:0]  command;
   logic [31:0]  chunk;
   logic         position_clk;
@@ -91,7 +89,7 @@ module chan_load (
     if (!rst_n) begin
       lead <= '0;
     end else begin
-      lead <= {lead[3:0], chan_start};
+      lead <= {lead[6:0], chan_start};
     end
   end
 
@@ -104,39 +102,55 @@ module chan_load (
   assign st_rd_addr = nb_channel;
   assign prm_en = chan_start || computing;
   assign prm_addr = {nb_channel, chan_start || prm_half};
-  assign cmd_rd_en = chan_start ? (step_parity ? 4'b1100 : 4'b0011) : 4'b0000;
+  assign cmd_rd_en = chan_start ? (step_parity ? 4'b1010 : 4'b0101) : 4'b0000;
   assign cmd_rd_addr = nb_channel;
 
-  assign codes = step_parity ? cmd_rd_data[255:224] : cmd_rd_data[127:96];
+  assign codes = cmd_beat[127:96];
+
+  // LANE TURNS
+  // Word 29 comes in the third cycle, while half 1 is in the read registers.
+  // Words 15 and 12 to 14 wait until the sixth to ninth cycles, because the
+  // compliance unit takes lane A in the third and fourth and the conductance
+  // unit in the fifth.
+  assign prm_select = lead[0] ? 5'b1_1101 : 5'b0;
+
+  always_comb begin
+    st_select = 5'b0;
+    if (lead[3]) begin
+      st_select = 5'b1_1111;
+    end else if (lead[4]) begin
+      st_select = 5'b1_1100;
+    end else if (lead[5]) begin
+      st_select = 5'b1_1101;
+    end else if (lead[6]) begin
+      st_select = 5'b1_1110;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (lead[1]) begin
-      slew <= prm_rdata[439:432];
+      slew <= prm_word[23:16];
     end
   end
 
   clk_gate u_misc_gate (
     .clk     (clk),
-    .en      (lead[1]),
+    .en      (lead[4]),
     .test_en (scan_en),
     .gclk    (misc_clk)
   );
 
   always_ff @(posedge misc_clk) begin
-    nb_misc <= st_rd_data[511:480];
+    nb_misc <= st_word;
   end
 
   // VALVE POSITIONS
-  // Four bytes a cycle, state words 12 to 14, shifted in from the top.
-  assign chunk_select = {lead[4], lead[3], lead[2]};
-
+  // Four bytes a cycle, state words 12 to 14 from lane A, shifted in from
+  // the top.
   always_comb begin
-    previous = '0;
     command = '0;
     for (int k = 0; k < 3; k++) begin
-      previous |= {32{chunk_select[k]}} & st_rd_data[384 + 32 * k +: 32];
-      command |= {32{chunk_select[k] && !step_parity}} & cmd_rd_data[32 * k +: 32];
-      command |= {32{chunk_select[k] && step_parity}} & cmd_rd_data[128 + 32 * k +: 32];
+      command |= {32{lead[5 + k]}} & cmd_beat[32 * k +: 32];
     end
   end
 
@@ -153,8 +167,8 @@ module chan_load (
     logic       high_equal;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign low = 10'd256 + 10'(previous[8*b +: 8]) - 10'(slew);
-    assign high = 10'd256 + 10'(previous[8*b +: 8]) + 10'(slew);
+    assign low = 10'd256 + 10'(st_word[8*b +: 8]) - 10'(slew);
+    assign high = 10'd256 + 10'(st_word[8*b +: 8]) + 10'(slew);
     assign target = 10'd256 + 10'(command[8*b +: 8]);
 
     magnitude_compare #(.WIDTH(10)) u_below (
@@ -176,7 +190,7 @@ module chan_load (
 
   clk_gate u_position_gate (
     .clk     (clk),
-    .en      (|lead[4:2]),
+    .en      (|lead[7:5]),
     .test_en (scan_en),
     .gclk    (position_clk)
   );

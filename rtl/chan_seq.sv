@@ -356,9 +356,9 @@ module chan_seq #(
   end
 
   // STORE HANDOFF
-  // The store writes the state record about 14 cycles after it takes a lane,
-  // long before the 29-cycle load of that lane's next channel replaces pos
-  // and flags, so both are read here in place.
+  // The store writes the positions and flags within four cycles after it
+  // takes a lane, long before the 29-cycle load of that lane's next channel
+  // replaces pos and flags, so both are read here in place.
   always_comb begin
     end_valid = 1'b0;
     end_lane = '0;

@@ -25,9 +25,9 @@ module chan_store #(
   output logic [6:0]              lane_rd_addr,
   input  logic [32*NUM_LANES-1:0] lane_rd_data,
 
-  output logic                    st_wr_en,
+  output logic [7:0]              st_wr_en,     // one bank word of each side a cycle
   output logic [6:0]              st_wr_addr,
-  output logic [511:0]            st_wr_data,
+  output logic [127:0]            st_wr_data,   // west in bits 63:0, east in 127:64
   output logic                    st_wr_flag_only,
 
   output logic                    rec_valid,
@@ -63,17 +63,16 @@ module chan_store #(
   logic [31:0]  header;
 
   // SEQUENCE
-  // Twelve reads of words 58 to 69, each returning a cycle later, then the
-  // state write together with the first beat.
+  // Twelve reads of words 58 to 69, each returning a cycle later, and the
+  // state record written bank word by bank word meanwhile; the last one goes
+  // together with the first beat and needs neither the lane nor its context.
   assign end_ready = phase == IDLE;
-  assign store_hold = phase == READ || st_wr_en;
+  assign store_hold = phase == READ;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
-      st_wr_en <= 1'b0;
     end else begin
-      st_wr_en <= phase == READ && count == 4'(RESULTS);
       case (phase)
         IDLE: begin
           if (end_valid) begin
@@ -164,12 +163,36 @@ module chan_store #(
   end
 
   // STATE RECORD
-  for (genvar r = 0; r < RESULTS; r++) begin : g_record
-    assign st_wr_data[32 * r +: 32] = result[r];
+  // Results 10 and 11 hold words c - 3 and c - 2 in read cycle c, so bank k
+  // of the west side is written in cycle 2k + 3 and banks 4 and 5 in cycles
+  // 11 and 13. Banks 6 and 7 take the positions and word 15 from the
+  // sequencer in cycles 2 and 4. A failed channel writes word 15 alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_wr_en <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        st_wr_en[k] <= phase == READ && count == 4'(2 * k + 2) && !failed;
+      end
+      st_wr_en[4] <= phase == READ && count == 4'd10 && !failed;
+      st_wr_en[5] <= phase == READ && count == 4'(RESULTS) && !failed;
+      st_wr_en[6] <= phase == READ && count == 4'd1 && !failed;
+      st_wr_en[7] <= phase == READ && count == 4'd3;
+    end
   end
 
-  assign st_wr_data[479:384] = store_pos;
-  assign st_wr_data[511:480] = store_state;
+  assign st_wr_data[63:0] = {result[11], result[10]};
+
+  always_comb begin
+    if (st_wr_en[6]) begin
+      st_wr_data[127:64] = store_pos[63:0];
+    end else if (st_wr_en[7]) begin
+      st_wr_data[127:64] = {store_state, store_pos[95:64]};
+    end else begin
+      st_wr_data[127:64] = {result[11], result[10]};
+    end
+  end
+
   assign st_wr_flag_only = failed;
 
   // PRESSURE RECORD

@@ -85,7 +85,8 @@ module cmd_ingress (
     end
 
     // BANK WRITE
-    assign cmd_wr_en = {4{take && !dropping}} & (fill_sel ? 4'b1100 : 4'b0011);
+    // Buffer 0 is banks 0 and 2, buffer 1 banks 1 and 3.
+    assign cmd_wr_en = {4{take && !dropping}} & (fill_sel ? 4'b1010 : 4'b0101);
     assign cmd_wr_addr = count;
     assign cmd_wr_data = beat_data;
 

@@ -2,17 +2,20 @@
 module compl_unit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,        // pulse with the channel's first bank reads
+  output logic [4:0]   st_select_a,
+  output logic [4:0]   st_select_b,
+  input  logic [31:0]  st_word_a,
+  input  logic [31:0]  st_word_b,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [511:0] st_rd_data,   // caliper pressures
-  input  logic [511:0] prm_rdata,    // curves of word 29
+  input  logic [31:0]  prm_word,     // word 29, the curves
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]   cap_read,     // read the found segment of wheel w
   output logic [3:0]   cmp_en,
   output logic [31:0]  cmp_addr,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [255:0] cmp_rdata     // segment start pressures
-  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]   cmp_half,     // capacitance half on lane w next cycle
+  input  logic [127:0] cmp_lane
 );
 
   // Start is in the cycle of the half-1 parameter read, so parameter word 29
@@ -24,15 +27,21 @@ module compl_unit (
   logic [3:0]  segment [4];
   logic [3:0]  probe [4];
   logic [31:0] pressure [4];
+  logic [63:0] circuit0;         // wheels 0 and 1
+  logic [63:0] circuit1;
+  logic        circuit0_clk;
+  logic        circuit1_clk;
 
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lead <= '0;
       search <= '0;
+      cmp_half <= '0;
     end else begin
       lead <= {lead[0], start};
       search <= {search[10:0], lead[1]};
+      cmp_half <= cap_read;
     end
   end
 
@@ -51,16 +60,52 @@ module compl_unit (
 
   always_ff @(posedge clk) begin
     if (lead[1]) begin
-      curves <= prm_rdata[431:416];
+      curves <= prm_word[15:0];
     end
   end
 
-  // WHEELS
+  // CALIPER PRESSURES
   // Wheel w is caliper 1 + w mod 2 of circuit w / 2, pressure word 5 (w / 2) + 1 + w mod 2.
-  assign pressure[0] = st_rd_data[63:32];
-  assign pressure[1] = st_rd_data[95:64];
-  assign pressure[2] = st_rd_data[223:192];
-  assign pressure[3] = st_rd_data[255:224];
+  // They are taken from the state lanes in the third and fourth cycles, before
+  // the conductance unit needs the lanes.
+  always_comb begin
+    st_select_a = 5'b0;
+    st_select_b = 5'b0;
+    if (lead[0]) begin
+      st_select_a = 5'b1_0001;
+      st_select_b = 5'b1_0010;
+    end else if (lead[1]) begin
+      st_select_a = 5'b1_0110;
+      st_select_b = 5'b1_0111;
+    end
+  end
+
+  clk_gate #(.DRIVE(1)) u_circuit0_gate (
+    .clk     (clk),
+    .en      (lead[1]),
+    .test_en (scan_en),
+    .gclk    (circuit0_clk)
+  );
+
+  clk_gate #(.DRIVE(1)) u_circuit1_gate (
+    .clk     (clk),
+    .en      (search[0]),
+    .test_en (scan_en),
+    .gclk    (circuit1_clk)
+  );
+
+  always_ff @(posedge circuit0_clk) begin
+    circuit0 <= {st_word_b, st_word_a};
+  end
+
+  always_ff @(posedge circuit1_clk) begin
+    circuit1 <= {st_word_b, st_word_a};
+  end
+
+  assign pressure[0] = circuit0[31:0];
+  assign pressure[1] = circuit0[63:32];
+  assign pressure[2] = circuit1[31:0];
+  assign pressure[3] = circuit1[63:32];
 
   // key(p_lo) <= key(pn) in sign and magnitude: a negative start is below a
   // positive pressure (-0 below +0), and two negatives compare reversed.
@@ -70,7 +115,7 @@ module compl_unit (
     logic        level;
     logic        below_or_equal;
 
-    assign start_pressure = cmp_rdata[64*w +: 32];
+    assign start_pressure = cmp_lane[32*w +: 32];
 
     magnitude_compare #(.WIDTH(31)) u_compare (
       .x       (start_pressure[30:0]),

@@ -4,12 +4,18 @@ module cond_unit (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         start,        // pulse with the channel's first bank reads
-  input  logic [511:0] st_rd_data,
-  input  logic [511:0] prm_rdata,
+  output logic [4:0]   st_select_a,
+  output logic [4:0]   st_select_b,
+  input  logic [31:0]  st_word_a,
+  input  logic [31:0]  st_word_b,
+  output logic [4:0]   prm_select_a,
+  output logic [4:0]   prm_select_b,
+  input  logic [31:0]  prm_word_a,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [255:0] cmp_rdata,    // caliper capacitances
+  input  logic [31:0]  prm_word_b,   // laminar threshold
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [95:0]  positions,    // new valve positions, from the sixth cycle after start
+  input  logic [127:0] cmp_lane,     // caliper capacitances when read
+  input  logic [95:0]  positions,    // new valve positions, from the tenth cycle after start
   input  logic [31:0]  codes,        // command bytes 12 to 15
   output logic         prm_half,
   output logic [3:0]   cap_read,
@@ -154,7 +160,6 @@ module cond_unit (
   logic [3:0]  j_orifice;
 
   logic [4:0]  a_source;
-  logic [3:0]  b_word;
   logic [3:0]  integer_byte;
   logic [5:0]  read_word;
   logic [5:0]  next_read;
@@ -173,9 +178,24 @@ module cond_unit (
   logic [5:0]  copy_word;
   logic [3:0]  cap_next;
 
-  logic [31:0] a_sources [32];
+  logic [4:0]  next_a_source;
+  logic [3:0]  next_b_word;
+  logic [3:0]  next_integer_byte;
+  logic [1:0]  next_a_select;
+  logic [2:0]  next_b_select;
+  logic [1:0]  next_c_select;
+  logic        next_negate_add;
+  logic        next_write_enable;
+  logic        next_write_dp0;
+  logic [5:0]  next_write_word;
+  logic        next_copy_enable;
+  logic [5:0]  next_copy_word;
+  logic        state_a_valid;
+  logic        state_b_valid;
+  logic        param_a_valid;
+  logic        dp_lam_valid;
+
   logic [31:0] a_selected;
-  logic [31:0] b_selected;
   logic [7:0]  byte_selected;
   logic [31:0] stage_a;
   logic [31:0] stage_b;
@@ -266,60 +286,60 @@ module cond_unit (
   end
 
   // STAGING DECODE
-  assign sub_orifice = round[3:0];
-  assign ka_orifice = 4'(round - 5'd1);
-  assign g_orifice = 4'(round - 5'd2);
-  assign j_orifice = 4'(round - 5'd3);
+  assign sub_orifice = next_round[3:0];
+  assign ka_orifice = 4'(next_round - 5'd1);
+  assign g_orifice = 4'(next_round - 5'd2);
+  assign j_orifice = 4'(next_round - 5'd3);
 
   always_comb begin
-    a_source = '0;
-    b_word = '0;
-    integer_byte = '0;
-    a_select = A_STAGE;
-    b_select = B_ONE;
-    c_select = C_ZERO;
-    negate_add = 1'b1;
-    write_enable = 1'b0;
-    write_dp0 = 1'b0;
-    write_word = '0;
-    copy_enable = 1'b0;
-    copy_word = '0;
+    next_a_source = '0;
+    next_b_word = '0;
+    next_integer_byte = '0;
+    next_a_select = A_STAGE;
+    next_b_select = B_ONE;
+    next_c_select = C_ZERO;
+    next_negate_add = 1'b1;
+    next_write_enable = 1'b0;
+    next_write_dp0 = 1'b0;
+    next_write_word = '0;
+    next_copy_enable = 1'b0;
+    next_copy_word = '0;
 
     // ORIFICES
-    if (busy) begin
-      case (phase)
+    if (next_busy) begin
+      case (next_phase)
         3'd0: begin
-          if (round < 5'd16) begin
-            a_source = state_word(pressure_word(sub_orifice[2], node_from({sub_orifice[3], sub_orifice[1:0]})));
-            b_word = pressure_word(sub_orifice[2], node_to({sub_orifice[3], sub_orifice[1:0]}));
-            c_select = C_STAGE;
-            write_enable = 1'b1;
-            write_dp0 = 1'b1;
-            write_word = {2'b01, sub_orifice[2], sub_orifice[3], sub_orifice[1:0]};
+          if (next_round < 5'd16) begin
+            next_a_source = state_word(pressure_word(sub_orifice[2], node_from({sub_orifice[3], sub_orifice[1:0]})));
+            next_b_word = pressure_word(sub_orifice[2], node_to({sub_orifice[3], sub_orifice[1:0]}));
+            next_c_select = C_STAGE;
+            next_write_enable = 1'b1;
+            next_write_dp0 = 1'b1;
+            next_write_word = {2'b01, sub_orifice[2], sub_orifice[3], sub_orifice[1:0]};
           end
         end
         3'd1: begin
-          if (round >= 5'd3 && round < 5'd19) begin
-            a_select = A_HALF;
-            b_select = B_BUFFER;
-            write_enable = 1'b1;
-            write_word = {2'b01, j_orifice[2], j_orifice[3], j_orifice[1:0]};
+          if (next_round >= 5'd3 && next_round < 5'd19) begin
+            next_a_select = A_HALF;
+            next_b_select = B_BUFFER;
+            next_write_enable = 1'b1;
+            next_write_word = {2'b01, j_orifice[2], j_orifice[3], j_orifice[1:0]};
           end
         end
         3'd2: begin
-          if (round >= 5'd2 && round < 5'd18) begin
-            a_source = param_word({1'b0, g_orifice[2]}, g_orifice[1:0]);
-            a_select = (g_orifice[3] && g_orifice[1]) ? A_STAGE : A_RESULT;
-            b_select = B_ROOT;
-            write_enable = 1'b1;
-            write_word = {2'b00, g_orifice[2], g_orifice[3], g_orifice[1:0]};
+          if (next_round >= 5'd2 && next_round < 5'd18) begin
+            next_a_source = param_word({1'b0, g_orifice[2]}, g_orifice[1:0]);
+            next_a_select = (g_orifice[3] && g_orifice[1]) ? A_STAGE : A_RESULT;
+            next_b_select = B_ROOT;
+            next_write_enable = 1'b1;
+            next_write_word = {2'b00, g_orifice[2], g_orifice[3], g_orifice[1:0]};
           end
         end
         3'd3: begin
-          if (round >= 5'd1 && round < 5'd17 && !(ka_orifice[3] && ka_orifice[1])) begin
-            a_source = param_word({1'b0, ka_orifice[2]}, ka_orifice[1:0]);
-            integer_byte = (ka_orifice[2] ? 4'd6 : 4'd0) + {1'b0, ka_orifice[3], ka_orifice[1:0]};
-            b_select = B_INTEGER;
+          if (next_round >= 5'd1 && next_round < 5'd17 && !(ka_orifice[3] && ka_orifice[1])) begin
+            next_a_source = param_word({1'b0, ka_orifice[2]}, ka_orifice[1:0]);
+            next_integer_byte = (ka_orifice[2] ? 4'd6 : 4'd0) + {1'b0, ka_orifice[3], ka_orifice[1:0]};
+            next_b_select = B_INTEGER;
           end
         end
         default: begin
@@ -329,132 +349,132 @@ module cond_unit (
 
     // NODE TERMS
     // q_mc and q_pump go first into binit words, where the adds read them.
-    case (slot)
+    case (next_slot)
       -9'sd2: begin
-        a_source = param_word(2'd3, 2'd0);
-        integer_byte = 4'd15;
-        b_select = B_INTEGER;
-        write_enable = 1'b1;
-        write_word = 6'd47;
+        next_a_source = param_word(2'd3, 2'd0);
+        next_integer_byte = 4'd15;
+        next_b_select = B_INTEGER;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd47;
       end
       9'sd4: begin
-        a_source = param_word(2'd3, 2'd3);
-        integer_byte = 4'd14;
-        b_select = B_INTEGER;
-        write_enable = 1'b1;
-        write_word = 6'd42;
+        next_a_source = param_word(2'd3, 2'd3);
+        next_integer_byte = 4'd14;
+        next_b_select = B_INTEGER;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd42;
       end
       9'sd5: begin
-        a_source = param_word(2'd3, 2'd1);
-        integer_byte = 4'd12;
-        b_select = B_INTEGER;
-        write_enable = 1'b1;
-        write_word = 6'd45;
+        next_a_source = param_word(2'd3, 2'd1);
+        next_integer_byte = 4'd12;
+        next_b_select = B_INTEGER;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd45;
       end
       9'sd11: begin
-        a_source = param_word(2'd3, 2'd2);
-        integer_byte = 4'd13;
-        b_select = B_INTEGER;
-        write_enable = 1'b1;
-        write_word = 6'd50;
+        next_a_source = param_word(2'd3, 2'd2);
+        next_integer_byte = 4'd13;
+        next_b_select = B_INTEGER;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd50;
       end
       9'sd12: begin
-        a_source = param_word(2'd2, 2'd1);
-        b_word = 4'd0;
-        b_select = B_STAGE;
+        next_a_source = param_word(2'd2, 2'd1);
+        next_b_word = 4'd0;
+        next_b_select = B_STAGE;
       end
       9'sd18: begin
-        a_select = A_RESULT;
-        c_select = C_BUFFER;
-        negate_add = 1'b0;
-        write_enable = 1'b1;
-        write_word = 6'd42;
+        next_a_select = A_RESULT;
+        next_c_select = C_BUFFER;
+        next_negate_add = 1'b0;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd42;
       end
       9'sd19: begin
-        a_source = param_word(2'd2, 2'd3);
-        b_word = 4'd4;
-        b_select = B_STAGE;
+        next_a_source = param_word(2'd2, 2'd3);
+        next_b_word = 4'd4;
+        next_b_select = B_STAGE;
       end
       9'sd25: begin
-        a_select = A_RESULT;
-        c_select = C_BUFFER;
-        negate_add = 1'b0;
-        write_enable = 1'b1;
-        write_word = 6'd46;
+        next_a_select = A_RESULT;
+        next_c_select = C_BUFFER;
+        next_negate_add = 1'b0;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd46;
       end
       9'sd26: begin
-        a_source = param_word(2'd2, 2'd2);
-        b_word = 4'd3;
-        b_select = B_STAGE;
+        next_a_source = param_word(2'd2, 2'd2);
+        next_b_word = 4'd3;
+        next_b_select = B_STAGE;
       end
       9'sd32: begin
-        a_select = A_RESULT;
-        c_select = C_BUFFER;
-        write_enable = 1'b1;
-        write_word = 6'd45;
+        next_a_select = A_RESULT;
+        next_c_select = C_BUFFER;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd45;
       end
       9'sd39: begin
-        a_source = wheel_cap(2'd0);
-        b_word = 4'd1;
-        b_select = B_STAGE;
-        write_enable = 1'b1;
-        write_word = 6'd43;
+        next_a_source = wheel_cap(2'd0);
+        next_b_word = 4'd1;
+        next_b_select = B_STAGE;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd43;
       end
       9'sd40: begin
-        a_source = wheel_cap(2'd1);
-        b_word = 4'd2;
-        b_select = B_STAGE;
-        write_enable = 1'b1;
-        write_word = 6'd44;
+        next_a_source = wheel_cap(2'd1);
+        next_b_word = 4'd2;
+        next_b_select = B_STAGE;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd44;
       end
       9'sd46: begin
-        a_source = wheel_cap(2'd2);
-        b_word = 4'd6;
-        b_select = B_STAGE;
-        write_enable = 1'b1;
-        write_word = 6'd48;
+        next_a_source = wheel_cap(2'd2);
+        next_b_word = 4'd6;
+        next_b_select = B_STAGE;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd48;
       end
       9'sd47: begin
-        a_source = wheel_cap(2'd3);
-        b_word = 4'd7;
-        b_select = B_STAGE;
-        write_enable = 1'b1;
-        write_word = 6'd49;
+        next_a_source = wheel_cap(2'd3);
+        next_b_word = 4'd7;
+        next_b_select = B_STAGE;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd49;
       end
       9'sd68: begin
-        a_source = param_word(2'd2, 2'd0);
-        b_word = 4'd5;
-        b_select = B_STAGE;
+        next_a_source = param_word(2'd2, 2'd0);
+        next_b_word = 4'd5;
+        next_b_select = B_STAGE;
       end
       9'sd74: begin
-        a_select = A_RESULT;
-        c_select = C_BUFFER;
-        negate_add = 1'b0;
-        write_enable = 1'b1;
-        write_word = 6'd47;
+        next_a_select = A_RESULT;
+        next_c_select = C_BUFFER;
+        next_negate_add = 1'b0;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd47;
       end
       9'sd75: begin
-        a_source = param_word(2'd2, 2'd2);
-        b_word = 4'd9;
-        b_select = B_STAGE;
+        next_a_source = param_word(2'd2, 2'd2);
+        next_b_word = 4'd9;
+        next_b_select = B_STAGE;
       end
       9'sd81: begin
-        a_select = A_RESULT;
-        c_select = C_BUFFER;
-        negate_add = 1'b0;
-        write_enable = 1'b1;
-        write_word = 6'd51;
+        next_a_select = A_RESULT;
+        next_c_select = C_BUFFER;
+        next_negate_add = 1'b0;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd51;
       end
       9'sd82: begin
-        a_source = param_word(2'd2, 2'd1);
-        b_word = 4'd8;
-        b_select = B_STAGE;
+        next_a_source = param_word(2'd2, 2'd1);
+        next_b_word = 4'd8;
+        next_b_select = B_STAGE;
       end
       9'sd88: begin
-        a_select = A_RESULT;
-        c_select = C_BUFFER;
-        write_enable = 1'b1;
-        write_word = 6'd50;
+        next_a_select = A_RESULT;
+        next_c_select = C_BUFFER;
+        next_write_enable = 1'b1;
+        next_write_word = 6'd50;
       end
       default: begin
       end
@@ -463,90 +483,90 @@ module cond_unit (
     // COPIES
     // Stage A carries the word in a cycle whose operation does not use it and
     // whose write slot is free.
-    case (slot)
-      9'sd2:  copy_enable = 1'b1;
-      9'sd9:  copy_enable = 1'b1;
-      9'sd16: copy_enable = 1'b1;
-      9'sd18: copy_enable = 1'b1;
-      9'sd23: copy_enable = 1'b1;
-      9'sd25: copy_enable = 1'b1;
-      9'sd30: copy_enable = 1'b1;
-      9'sd32: copy_enable = 1'b1;
-      9'sd37: copy_enable = 1'b1;
-      9'sd44: copy_enable = 1'b1;
-      9'sd51: copy_enable = 1'b1;
-      9'sd58: copy_enable = 1'b1;
-      9'sd65: copy_enable = 1'b1;
-      9'sd72: copy_enable = 1'b1;
-      9'sd74: copy_enable = 1'b1;
-      9'sd79: copy_enable = 1'b1;
-      default: copy_enable = 1'b0;
+    case (next_slot)
+      9'sd2:  next_copy_enable = 1'b1;
+      9'sd9:  next_copy_enable = 1'b1;
+      9'sd16: next_copy_enable = 1'b1;
+      9'sd18: next_copy_enable = 1'b1;
+      9'sd23: next_copy_enable = 1'b1;
+      9'sd25: next_copy_enable = 1'b1;
+      9'sd30: next_copy_enable = 1'b1;
+      9'sd32: next_copy_enable = 1'b1;
+      9'sd37: next_copy_enable = 1'b1;
+      9'sd44: next_copy_enable = 1'b1;
+      9'sd51: next_copy_enable = 1'b1;
+      9'sd58: next_copy_enable = 1'b1;
+      9'sd65: next_copy_enable = 1'b1;
+      9'sd72: next_copy_enable = 1'b1;
+      9'sd74: next_copy_enable = 1'b1;
+      9'sd79: next_copy_enable = 1'b1;
+      default: next_copy_enable = 1'b0;
     endcase
 
-    case (slot)
+    case (next_slot)
       9'sd2: begin
-        a_source = param_word(2'd2, 2'd1);
-        copy_word = 6'd32;
+        next_a_source = param_word(2'd2, 2'd1);
+        next_copy_word = 6'd32;
       end
       9'sd9: begin
-        a_source = param_word(2'd2, 2'd2);
-        copy_word = 6'd35;
+        next_a_source = param_word(2'd2, 2'd2);
+        next_copy_word = 6'd35;
       end
       9'sd16: begin
-        a_source = param_word(2'd2, 2'd3);
-        copy_word = 6'd36;
+        next_a_source = param_word(2'd2, 2'd3);
+        next_copy_word = 6'd36;
       end
       9'sd18: begin
-        a_source = param_word(2'd3, 2'd0);
-        copy_word = 6'd57;
+        next_a_source = param_word(2'd3, 2'd0);
+        next_copy_word = 6'd57;
       end
       9'sd23: begin
-        a_source = state_word(4'd3);
-        copy_word = 6'd52;
+        next_a_source = state_word(4'd3);
+        next_copy_word = 6'd52;
       end
       9'sd25: begin
-        a_source = state_word(4'd8);
-        copy_word = 6'd53;
+        next_a_source = state_word(4'd8);
+        next_copy_word = 6'd53;
       end
       9'sd30: begin
-        a_source = state_word(4'd10);
-        copy_word = 6'd54;
+        next_a_source = state_word(4'd10);
+        next_copy_word = 6'd54;
       end
       9'sd32: begin
-        a_source = state_word(4'd11);
-        copy_word = 6'd55;
+        next_a_source = state_word(4'd11);
+        next_copy_word = 6'd55;
       end
       9'sd37: begin
-        a_source = wheel_cap(2'd0);
-        copy_word = 6'd33;
+        next_a_source = wheel_cap(2'd0);
+        next_copy_word = 6'd33;
       end
       9'sd44: begin
-        a_source = wheel_cap(2'd1);
-        copy_word = 6'd34;
+        next_a_source = wheel_cap(2'd1);
+        next_copy_word = 6'd34;
       end
       9'sd51: begin
-        a_source = wheel_cap(2'd2);
-        copy_word = 6'd38;
+        next_a_source = wheel_cap(2'd2);
+        next_copy_word = 6'd38;
       end
       9'sd58: begin
-        a_source = wheel_cap(2'd3);
-        copy_word = 6'd39;
+        next_a_source = wheel_cap(2'd3);
+        next_copy_word = 6'd39;
       end
       9'sd65: begin
-        a_source = param_word(2'd2, 2'd0);
-        copy_word = 6'd37;
+        next_a_source = param_word(2'd2, 2'd0);
+        next_copy_word = 6'd37;
       end
       9'sd72: begin
-        a_source = param_word(2'd2, 2'd1);
-        copy_word = 6'd40;
+        next_a_source = param_word(2'd2, 2'd1);
+        next_copy_word = 6'd40;
       end
       9'sd74: begin
-        a_source = param_word(2'd2, 2'd2);
-        copy_word = 6'd41;
+        next_a_source = param_word(2'd2, 2'd2);
+        next_copy_word = 6'd41;
       end
       9'sd79: begin
-        a_source = param_word(2'd2, 2'd3);
-        copy_word = 6'd56;
+        next_a_source = param_word(2'd2, 2'd3);
+        next_copy_word = 6'd56;
       end
       default: begin
       end
@@ -572,19 +592,37 @@ module cond_unit (
     end
   end
 
+  // LANE SELECTS
+  // The decode is made for the next slot, so that the lanes' selects are
+  // registered beside the banks and stage A and B take the lanes directly.
+  // State lane A carries a state word of stage A, lane B the word of stage B,
+  // parameter lane A a parameter word of stage A and parameter lane B the
+  // laminar threshold.
+  always_ff @(posedge clk) begin
+    a_source <= next_a_source;
+    integer_byte <= next_integer_byte;
+    a_select <= next_a_select;
+    b_select <= next_b_select;
+    c_select <= next_c_select;
+    negate_add <= next_negate_add;
+    write_enable <= next_write_enable;
+    write_dp0 <= next_write_dp0;
+    write_word <= next_write_word;
+    copy_enable <= next_copy_enable;
+    copy_word <= next_copy_word;
+  end
+
+  assign state_a_valid = next_busy && next_a_source[4] && next_a_source[3:2] != 2'b11;
+  assign state_b_valid = next_busy && (next_b_select == B_STAGE || next_c_select == C_STAGE);
+  assign param_a_valid = next_busy && !next_a_source[4];
+  assign dp_lam_valid = next_busy && next_slot == 9'sd0;
+
+  assign st_select_a = {state_a_valid, {4{state_a_valid}} & next_a_source[3:0]};
+  assign st_select_b = {state_b_valid, {4{state_b_valid}} & next_b_word};
+  assign prm_select_a = {param_a_valid, {4{param_a_valid}} & next_a_source[3:0]};
+  assign prm_select_b = {dp_lam_valid, {4{dp_lam_valid}} & 4'd8};
+
   // OPERAND STAGING
-  for (genvar s = 0; s < 16; s++) begin : g_param_source
-    assign a_sources[s] = prm_rdata[128 * (s / 4) + 32 * (s % 4) +: 32];
-  end
-
-  for (genvar s = 0; s < 12; s++) begin : g_state_source
-    assign a_sources[16 + s] = st_rd_data[32 * s +: 32];
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : g_cap_source
-    assign a_sources[28 + s] = cmp_rdata[64 * s + 32 +: 32];
-  end
-
   for (genvar s = 0; s < 12; s++) begin : g_position_byte
     assign byte_sources[s] = positions[8 * s +: 8];
   end
@@ -603,17 +641,16 @@ module cond_unit (
     buf_rd_pair <= next_read[5:1];
   end
 
-  // Wide selects are AND-OR trees of decoded selects, which map to far fewer
-  // cells than mux trees.
   always_comb begin
-    a_selected = '0;
-    for (int s = 0; s < 32; s++) begin
-      a_selected |= {32{a_source == 5'(s)}} & a_sources[s];
-    end
-    b_selected = '0;
-    for (int s = 0; s < 10; s++) begin
-      b_selected |= {32{b_word == 4'(s)}} & st_rd_data[32 * s +: 32];
-    end
+    case (a_source[4:2])
+      3'b100, 3'b101, 3'b110: a_selected = st_word_a;
+      3'b111: a_selected = cmp_lane[32 * a_source[1:0] +: 32];
+      default: a_selected = prm_word_a;
+    endcase
+  end
+
+  // An AND-OR of decoded selects maps to far fewer cells than a mux tree.
+  always_comb begin
     byte_selected = '0;
     for (int s = 0; s < 16; s++) begin
       byte_selected |= {8{integer_byte == 4'(s)}} & byte_sources[s];
@@ -622,7 +659,7 @@ module cond_unit (
 
   always_ff @(posedge clk) begin
     stage_a <= a_selected;
-    stage_b <= b_selected;
+    stage_b <= st_word_b;
     stage_integer <= {integer_byte[3:1] == 3'b111 && byte_selected[7], byte_selected};
     issue_a <= a_select;
     issue_b <= b_select;
@@ -693,7 +730,7 @@ module cond_unit (
   );
 
   always_ff @(posedge dp_lam_clk) begin
-    dp_lam <= prm_rdata[286:256];
+    dp_lam <= prm_word_b[30:0];
   end
 
   // TURBULENCE AND ROOT

@@ -150,9 +150,9 @@ module hms_tile #(
     // SOLVER BANK REQUESTS
     logic         st_rd_en;
     logic [6:0]   st_rd_addr;
-    logic         st_wr_en;
+    logic [7:0]   st_wr_en;
     logic [6:0]   st_wr_addr;
-    logic [511:0] st_wr_data;
+    logic [127:0] st_wr_data;
     logic         st_wr_flag_only;
     logic         prm_en;
     logic [7:0]   prm_addr;
@@ -161,21 +161,21 @@ module hms_tile #(
 
     // BANK PORTS
     logic [7:0]   state_rd_en;
-    logic [55:0]  state_rd_addr;
+    logic [6:0]   state_rd_addr;
     logic [511:0] state_rd_data;
     logic [7:0]   state_wr_en;
-    logic [55:0]  state_wr_addr;
-    logic [511:0] state_wr_data;
-    logic [511:0] state_wr_mask;
+    logic [6:0]   state_wr_addr;
+    logic [127:0] state_wr_data;    // one bank word for each side
+    logic [127:0] state_wr_mask;
     logic [3:0]   prm_bank_en;
     logic [3:0]   prm_bank_we;
-    logic [31:0]  prm_bank_addr;
-    logic [511:0] prm_bank_wdata;
+    logic [7:0]   prm_bank_addr;
+    logic [127:0] prm_bank_wdata;
     logic [511:0] prm_rdata;
     logic [3:0]   cmp_bank_en;
     logic [3:0]   cmp_bank_we;
     logic [31:0]  cmp_bank_addr;
-    logic [255:0] cmp_bank_wdata;
+    logic [63:0]  cmp_bank_wdata;
     logic [255:0] cmp_rdata;
     logic [3:0]   cmd_wr_en;
     logic [6:0]   cmd_wr_addr;
@@ -183,6 +183,55 @@ module hms_tile #(
     logic [3:0]   cmd_rd_en;
     logic [6:0]   cmd_rd_addr;
     logic [255:0] cmd_rd_data;
+
+    // LANE SELECTS
+    // Each is {valid, word} for the next cycle, 0 from a unit that does not
+    // read the lane then. The units' turns never meet, so they are ORed.
+    logic [4:0]   cond_state_select_a;
+    logic [4:0]   cond_state_select_b;
+    logic [4:0]   cond_prm_select_a;
+    logic [4:0]   cond_prm_select_b;
+    logic [4:0]   compl_state_select_a;
+    logic [4:0]   compl_state_select_b;
+    logic [3:0]   compl_cmp_half;
+    logic [4:0]   load_state_select;
+    logic [4:0]   load_prm_select;
+    logic [4:0]   host_state_select;
+    logic [4:0]   host_prm_select;
+    logic [3:0]   host_cmp_half;
+    logic [4:0]   state_select_a;
+    logic [4:0]   state_select_b;
+    logic [4:0]   prm_select_a;
+    logic [4:0]   prm_select_b;
+    logic [3:0]   cmp_half;
+    logic [3:0]   state_a_turns;    // for the checks below
+    logic [2:0]   prm_b_turns;
+
+    // LANES
+    logic [63:0]  state_lane_a;     // west in bits 31:0, east in 63:32
+    logic [63:0]  state_lane_b;
+    logic [63:0]  prm_lane_a;
+    logic [63:0]  prm_lane_b;
+    logic [31:0]  state_word_a;
+    logic [31:0]  state_word_b;
+    logic [31:0]  prm_word_a;
+    logic [31:0]  prm_word_b;
+    logic [127:0] cmp_lane;         // the chosen half of each compliance bank
+    logic [127:0] cmd_beat;
+
+    assign state_a_turns = {cond_state_select_a[4], compl_state_select_a[4], load_state_select[4], host_state_select[4]};
+    assign prm_b_turns = {cond_prm_select_b[4], load_prm_select[4], host_prm_select[4]};
+
+    assign state_select_a = cond_state_select_a | compl_state_select_a | load_state_select | host_state_select;
+    assign state_select_b = cond_state_select_b | compl_state_select_b;
+    assign prm_select_a = cond_prm_select_a;
+    assign prm_select_b = cond_prm_select_b | load_prm_select | host_prm_select;
+    assign cmp_half = compl_cmp_half | host_cmp_half;
+
+    assign state_word_a = state_lane_a[31:0] | state_lane_a[63:32];
+    assign state_word_b = state_lane_b[31:0] | state_lane_b[63:32];
+    assign prm_word_a = prm_lane_a[31:0] | prm_lane_a[63:32];
+    assign prm_word_b = prm_lane_b[31:0] | prm_lane_b[63:32];
 
     host_port #(.NUM_LANES(NUM_LANES)) u_host_port (
         .clk             (clk),
@@ -216,39 +265,46 @@ module hms_tile #(
         .cmp_addr        (cmp_addr),
         .state_rd_en     (state_rd_en),
         .state_rd_addr   (state_rd_addr),
-        .state_rd_data   (state_rd_data),
         .state_wr_en     (state_wr_en),
         .state_wr_addr   (state_wr_addr),
         .state_wr_data   (state_wr_data),
         .state_wr_mask   (state_wr_mask),
+        .state_select    (host_state_select),
+        .state_word      (state_word_a),
         .prm_bank_en     (prm_bank_en),
         .prm_bank_we     (prm_bank_we),
         .prm_bank_addr   (prm_bank_addr),
         .prm_bank_wdata  (prm_bank_wdata),
-        .prm_rdata       (prm_rdata),
+        .prm_select      (host_prm_select),
+        .prm_word        (prm_word_b),
         .cmp_bank_en     (cmp_bank_en),
         .cmp_bank_we     (cmp_bank_we),
         .cmp_bank_addr   (cmp_bank_addr),
         .cmp_bank_wdata  (cmp_bank_wdata),
-        .cmp_rdata       (cmp_rdata)
+        .cmp_half        (host_cmp_half),
+        .cmp_lane        (cmp_lane)
     );
 
     // STATE BANKS
+    // Banks 0 to 3 stand west of the front end and 4 to 7 east, and each
+    // side has its own write bus.
     for (genvar k = 0; k < 8; k++) begin : gen_state_bank
         mem_2p_128x64 u_state_bank (
             .clk     (clk),
             .scan_en (scan_en),
             .rd_en   (state_rd_en[k]),
-            .rd_addr (state_rd_addr[7*k +: 7]),
+            .rd_addr (state_rd_addr),
             .rd_data (state_rd_data[64*k +: 64]),
             .wr_en   (state_wr_en[k]),
-            .wr_addr (state_wr_addr[7*k +: 7]),
-            .wr_data (state_wr_data[64*k +: 64]),
-            .wr_mask (state_wr_mask[64*k +: 64])
+            .wr_addr (state_wr_addr),
+            .wr_data (state_wr_data[64*(k/4) +: 64]),
+            .wr_mask (state_wr_mask[64*(k/4) +: 64])
         );
     end
 
     // COMMAND BANKS
+    // Banks 0 and 2 hold even steps, 1 and 3 odd ones; the west bank of a
+    // pair takes bits 63:0 of the beat and the east one bits 127:64.
     for (genvar k = 0; k < 4; k++) begin : gen_cmd_bank
         mem_2p_128x64 u_cmd_bank (
             .clk     (clk),
@@ -258,7 +314,7 @@ module hms_tile #(
             .rd_data (cmd_rd_data[64*k +: 64]),
             .wr_en   (cmd_wr_en[k]),
             .wr_addr (cmd_wr_addr),
-            .wr_data (cmd_wr_data[64*(k%2) +: 64]),
+            .wr_data (cmd_wr_data[64*(k/2) +: 64]),
             .wr_mask ({64{1'b1}})
         );
     end
@@ -270,8 +326,8 @@ module hms_tile #(
             .scan_en (scan_en),
             .en      (prm_bank_en[k]),
             .we      (prm_bank_we[k]),
-            .addr    (prm_bank_addr[8*k +: 8]),
-            .wdata   (prm_bank_wdata[128*k +: 128]),
+            .addr    (prm_bank_addr),
+            .wdata   (prm_bank_wdata),
             .rdata   (prm_rdata[128*k +: 128])
         );
     end
@@ -284,10 +340,76 @@ module hms_tile #(
             .en      (cmp_bank_en[k]),
             .we      (cmp_bank_we[k]),
             .addr    (cmp_bank_addr[8*k +: 8]),
-            .wdata   (cmp_bank_wdata[64*k +: 64]),
+            .wdata   (cmp_bank_wdata),
             .rdata   (cmp_rdata[64*k +: 64])
         );
     end
+
+    // READ LANES
+    // Each side of the bank field sends the front end one word of a group
+    // per lane, so that the banks' read data stay beside them.
+    for (genvar s = 0; s < 2; s++) begin : gen_side
+        bank_lane #(.WORDS(8), .FIRST(8 * s)) u_state_lane_a (
+            .clk          (clk),
+            .select_valid (state_select_a[4]),
+            .select_word  (state_select_a[3:0]),
+            .words        (state_rd_data[256*s +: 256]),
+            .lane         (state_lane_a[32*s +: 32])
+        );
+
+        bank_lane #(.WORDS(8), .FIRST(8 * s)) u_state_lane_b (
+            .clk          (clk),
+            .select_valid (state_select_b[4]),
+            .select_word  (state_select_b[3:0]),
+            .words        (state_rd_data[256*s +: 256]),
+            .lane         (state_lane_b[32*s +: 32])
+        );
+
+        bank_lane #(.WORDS(8), .FIRST(8 * s)) u_prm_lane_a (
+            .clk          (clk),
+            .select_valid (prm_select_a[4]),
+            .select_word  (prm_select_a[3:0]),
+            .words        (prm_rdata[256*s +: 256]),
+            .lane         (prm_lane_a[32*s +: 32])
+        );
+
+        bank_lane #(.WORDS(8), .FIRST(8 * s)) u_prm_lane_b (
+            .clk          (clk),
+            .select_valid (prm_select_b[4]),
+            .select_word  (prm_select_b[3:0]),
+            .words        (prm_rdata[256*s +: 256]),
+            .lane         (prm_lane_b[32*s +: 32])
+        );
+
+        for (genvar h = 0; h < 2; h++) begin : gen_cmp
+            bank_lane #(.WORDS(2), .INDEX(1)) u_cmp_lane (
+                .clk          (clk),
+                .select_valid (1'b1),
+                .select_word  (cmp_half[2*s + h]),
+                .words        (cmp_rdata[64*(2*s + h) +: 64]),
+                .lane         (cmp_lane[32*(2*s + h) +: 32])
+            );
+        end
+
+        for (genvar h = 0; h < 2; h++) begin : gen_cmd
+            bank_lane #(.WORDS(2), .INDEX(1)) u_cmd_lane (
+                .clk          (clk),
+                .select_valid (1'b1),
+                .select_word  (step_parity),
+                .words        ({cmd_rd_data[128*s + 64 + 32*h +: 32], cmd_rd_data[128*s + 32*h +: 32]}),
+                .lane         (cmd_beat[64*s + 32*h +: 32])
+            );
+        end
+    end
+
+    one_state_a : assert property (@(posedge clk) disable iff (!core_rst_n)
+        (state_a_turns & (state_a_turns - 4'd1)) == '0);
+    one_state_b : assert property (@(posedge clk) disable iff (!core_rst_n)
+        !(cond_state_select_b[4] && compl_state_select_b[4]));
+    one_prm_b : assert property (@(posedge clk) disable iff (!core_rst_n)
+        (prm_b_turns & (prm_b_turns - 3'd1)) == '0);
+    one_cmp : assert property (@(posedge clk) disable iff (!core_rst_n)
+        (compl_cmp_half & host_cmp_half) == '0);
 
     // STREAMS
     logic         rec_valid;
@@ -354,13 +476,15 @@ module hms_tile #(
         .step_parity (step_parity),
         .st_rd_en    (st_rd_en),
         .st_rd_addr  (st_rd_addr),
-        .st_rd_data  (state_rd_data),
+        .st_select   (load_state_select),
+        .st_word     (state_word_a),
         .prm_en      (prm_en),
         .prm_addr    (prm_addr),
-        .prm_rdata   (prm_rdata),
+        .prm_select  (load_prm_select),
+        .prm_word    (prm_word_b),
         .cmd_rd_en   (cmd_rd_en),
         .cmd_rd_addr (cmd_rd_addr),
-        .cmd_rd_data (cmd_rd_data),
+        .cmd_beat    (cmd_beat),
         .nb_valid    (nb_valid),
         .nb_channel  (nb_channel),
         .nb_pos      (nb_pos),
@@ -379,35 +503,46 @@ module hms_tile #(
     );
 
     compl_unit u_compl_unit (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .start      (chan_start),
-        .st_rd_data (state_rd_data),
-        .prm_rdata  (prm_rdata),
-        .cap_read   (cap_read),
-        .cmp_en     (cmp_en),
-        .cmp_addr   (cmp_addr),
-        .cmp_rdata  (cmp_rdata)
-    );
-
-    cond_unit u_cond_unit (
         .clk         (clk),
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),
         .start       (chan_start),
-        .st_rd_data  (state_rd_data),
-        .prm_rdata   (prm_rdata),
-        .cmp_rdata   (cmp_rdata),
-        .positions   (nb_pos),
-        .codes       (codes),
-        .prm_half    (prm_half),
+        .st_select_a (compl_state_select_a),
+        .st_select_b (compl_state_select_b),
+        .st_word_a   (state_word_a),
+        .st_word_b   (state_word_b),
+        .prm_word    (prm_word_b),
         .cap_read    (cap_read),
-        .buf_rd_pair (buf_rd_pair),
-        .buf_rd_data (nb_rd_data),
-        .buf_wr_en   (buf_wr_en),
-        .buf_wr_word (buf_wr_word),
-        .buf_wr_data (buf_wr_data),
-        .done        (cond_done)
+        .cmp_en      (cmp_en),
+        .cmp_addr    (cmp_addr),
+        .cmp_half    (compl_cmp_half),
+        .cmp_lane    (cmp_lane)
+    );
+
+    cond_unit u_cond_unit (
+        .clk          (clk),
+        .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .start        (chan_start),
+        .st_select_a  (cond_state_select_a),
+        .st_select_b  (cond_state_select_b),
+        .st_word_a    (state_word_a),
+        .st_word_b    (state_word_b),
+        .prm_select_a (cond_prm_select_a),
+        .prm_select_b (cond_prm_select_b),
+        .prm_word_a   (prm_word_a),
+        .prm_word_b   (prm_word_b),
+        .cmp_lane     (cmp_lane),
+        .positions    (nb_pos),
+        .codes        (codes),
+        .prm_half     (prm_half),
+        .cap_read     (cap_read),
+        .buf_rd_pair  (buf_rd_pair),
+        .buf_rd_data  (nb_rd_data),
+        .buf_wr_en    (buf_wr_en),
+        .buf_wr_word  (buf_wr_word),
+        .buf_wr_data  (buf_wr_data),
+        .done         (cond_done)
     );
 
     // SEQUENCER AND LANES

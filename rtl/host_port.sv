@@ -29,9 +29,9 @@ module host_port #(
     // SOLVER REQUESTS
     input  logic         st_rd_en,
     input  logic [6:0]   st_rd_addr,
-    input  logic         st_wr_en,
+    input  logic [7:0]   st_wr_en,
     input  logic [6:0]   st_wr_addr,
-    input  logic [511:0] st_wr_data,
+    input  logic [127:0] st_wr_data,
     input  logic         st_wr_flag_only,
     input  logic         prm_en,
     input  logic [7:0]   prm_addr,
@@ -40,26 +40,29 @@ module host_port #(
 
     // STATE BANKS
     output logic [7:0]   state_rd_en,
-    output logic [55:0]  state_rd_addr,
-    input  logic [511:0] state_rd_data,
+    output logic [6:0]   state_rd_addr,
     output logic [7:0]   state_wr_en,
-    output logic [55:0]  state_wr_addr,
-    output logic [511:0] state_wr_data,
-    output logic [511:0] state_wr_mask,
+    output logic [6:0]   state_wr_addr,
+    output logic [127:0] state_wr_data,   // west in bits 63:0, east in 127:64
+    output logic [127:0] state_wr_mask,
+    output logic [4:0]   state_select,    // lane A
+    input  logic [31:0]  state_word,
 
     // PARAMETER BANKS
     output logic [3:0]   prm_bank_en,
     output logic [3:0]   prm_bank_we,
-    output logic [31:0]  prm_bank_addr,
-    output logic [511:0] prm_bank_wdata,
-    input  logic [511:0] prm_rdata,
+    output logic [7:0]   prm_bank_addr,
+    output logic [127:0] prm_bank_wdata,
+    output logic [4:0]   prm_select,      // lane B
+    input  logic [31:0]  prm_word,
 
     // COMPLIANCE BANKS
     output logic [3:0]   cmp_bank_en,
     output logic [3:0]   cmp_bank_we,
     output logic [31:0]  cmp_bank_addr,
-    output logic [255:0] cmp_bank_wdata,
-    input  logic [255:0] cmp_rdata
+    output logic [63:0]  cmp_bank_wdata,
+    output logic [3:0]   cmp_half,
+    input  logic [127:0] cmp_lane
 );
 
     localparam logic [31:0] ID = 32'h484D_5300 + 32'(NUM_LANES);
@@ -181,9 +184,11 @@ module host_port #(
     end
 
     // SEQUENCE
+    // The state banks share one write address, so any store write holds a
+    // host write off.
     always_comb begin
         if (op_state && op_write) begin
-            conflict = st_wr_en && (!st_wr_flag_only || state_bank == 3'd7);
+            conflict = st_wr_en != '0;
         end else if (op_state) begin
             conflict = st_rd_en;
         end else if (op_prm) begin
@@ -280,27 +285,24 @@ module host_port #(
     for (genvar k = 0; k < 8; k++) begin : g_state
         logic host_read;
         logic host_write;
-        logic solver_write;
 
         assign host_read = do_bank && op_state && !op_write && state_bank == 3'(k);
         assign host_write = do_bank && op_state && op_write && state_bank == 3'(k);
-        if (k == 7) begin : g_flag
-            assign solver_write = st_wr_en;
-        end else begin : g_record
-            assign solver_write = st_wr_en && !st_wr_flag_only;
-        end
-
         assign state_rd_en[k] = st_rd_en || host_read;
-        assign state_rd_addr[7*k +: 7] = st_rd_en ? st_rd_addr : state_row;
-        assign state_wr_en[k] = solver_write || host_write;
-        assign state_wr_addr[7*k +: 7] = solver_write ? st_wr_addr : state_row;
-        assign state_wr_data[64*k +: 64] = solver_write ? st_wr_data[64*k +: 64] : host_word64;
+        assign state_wr_en[k] = st_wr_en[k] || host_write;
+    end
+
+    assign state_rd_addr = st_rd_en ? st_rd_addr : state_row;
+    assign state_wr_addr = st_wr_en != '0 ? st_wr_addr : state_row;
+
+    for (genvar s = 0; s < 2; s++) begin : g_state_side
+        assign state_wr_data[64*s +: 64] = st_wr_en[4*s +: 4] != '0 ? st_wr_data[64*s +: 64] : host_word64;
     end
 
     // Only word 15 is written by a flag-only store
-    assign state_wr_mask[447:0] = '1;
-    assign state_wr_mask[479:448] = {32{!(st_wr_en && st_wr_flag_only)}};
-    assign state_wr_mask[511:480] = '1;
+    assign state_wr_mask[63:0] = '1;
+    assign state_wr_mask[95:64] = {32{!(st_wr_en[7] && st_wr_flag_only)}};
+    assign state_wr_mask[127:96] = '1;
 
     // PARAMETER BANKS
     for (genvar b = 0; b < 4; b++) begin : g_prm
@@ -309,9 +311,10 @@ module host_port #(
         assign host_access = do_bank && op_prm && prm_bank == 2'(b);
         assign prm_bank_en[b] = prm_en || host_access;
         assign prm_bank_we[b] = host_access && op_write && !prm_en;
-        assign prm_bank_addr[8*b +: 8] = prm_en ? prm_addr : prm_row;
-        assign prm_bank_wdata[128*b +: 128] = host_word128;
     end
+
+    assign prm_bank_addr = prm_en ? prm_addr : prm_row;
+    assign prm_bank_wdata = host_word128;
 
     // COMPLIANCE BANKS
     for (genvar w = 0; w < 4; w++) begin : g_cmp
@@ -321,18 +324,25 @@ module host_port #(
         assign cmp_bank_en[w] = cmp_en[w] || host_access;
         assign cmp_bank_we[w] = host_access && op_write && !cmp_en[w];
         assign cmp_bank_addr[8*w +: 8] = cmp_en[w] ? cmp_addr[8*w +: 8] : cmp_row;
-        assign cmp_bank_wdata[64*w +: 64] = host_word64;
+        assign cmp_half[w] = read_wait1 && op_cmp && op_word[2:1] == 2'(w) && op_word[0];
     end
 
+    assign cmp_bank_wdata = host_word64;
+
     // RESPONSE
+    // A read's word is selected onto a lane in the cycle after the bank read,
+    // to be taken from the lane a cycle later. No solver unit uses the lanes
+    // then, because the solver reads nothing in the cycle of a host read.
+    assign state_select = {read_wait1 && op_state, {4{read_wait1 && op_state}} & op_word};
+    assign prm_select = {read_wait1 && op_prm, {4{read_wait1 && op_prm}} & op_word};
+
     always_comb begin
-        bank_rdata = 32'd0;
-        for (int i = 0; i < 16; i++) begin
-            bank_rdata |= state_rd_data[32*i +: 32] & {32{op_state && op_word == 4'(i)}};
-            bank_rdata |= prm_rdata[32*i +: 32] & {32{op_prm && op_word == 4'(i)}};
-        end
-        for (int i = 0; i < 8; i++) begin
-            bank_rdata |= cmp_rdata[32*i +: 32] & {32{op_cmp && op_word[2:0] == 3'(i)}};
+        if (op_state) begin
+            bank_rdata = state_word;
+        end else if (op_prm) begin
+            bank_rdata = prm_word;
+        end else begin
+            bank_rdata = cmp_lane[32 * op_word[2:1] +: 32];
         end
     end
 

@@ -41,7 +41,7 @@ set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_h
 result [expr {abs($utilization - 100 * $start_utilization) <= 1.0}] [format "utilization %.1f%%, planned %.0f%%" $utilization [expr {100 * $start_utilization}]]
 
 # MACROS
-# Each bank has a keep-out, and the edge with its pins faces a channel.
+# Each bank has a keep-out, and the edge with its pins faces a free gap.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -69,7 +69,7 @@ foreach inst $macros {
         }
     }
     set west [expr {abs([tcl::mathfunc::min {*}$pin_x] - [$box xMin]) < abs([tcl::mathfunc::min {*}$pin_x] - [$box xMax])}]
-    set reach [ord::microns_to_dbu [expr {$channel_width / 2}]]
+    set reach [ord::microns_to_dbu [expr {$column_gap / 2}]]
     set facing_x [expr {$west ? [$box xMin] - $reach : [$box xMax] + $reach}]
     set free 1
     foreach other $macros {
@@ -85,7 +85,7 @@ foreach inst $macros {
         }
     }
     result [expr {[$inst getOrient] in {R0 MY} && $free}] \
-        "$name [$inst getOrient], pins face a channel to the [expr {$west ? "west" : "east"}]"
+        "$name [$inst getOrient], pins face a gap to the [expr {$west ? "west" : "east"}]"
 }
 
 # FENCES
@@ -111,8 +111,8 @@ foreach stage {u_fab_stage1 u_fab_stage2} fraction {1 2} {
 
 # PINS
 set die [$block getDieArea]
-set band_y0 [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
-set band_y1 [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
+set field_y0 [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set field_y1 [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
 set edges {
     cmd_* north prs_* north clk north rst_n north
     axi_* south ctl_clk south ctl_rst_n south scan_* south
@@ -138,14 +138,14 @@ foreach bterm [$block getBTerms] {
             set planned $side
         }
     }
-    if {$edge ne $planned || ($edge in {west east} && ([$box yMin] < $band_y0 || [$box yMax] > $band_y1))} {
+    if {$edge ne $planned || ($edge in {west east} && ([$box yMin] < $field_y0 || [$box yMax] > $field_y1))} {
         lappend misplaced $name
     }
     if {$layer ni {M4 M5 M6 M7}} {
         lappend off_layer $name
     }
 }
-result [expr {![llength $misplaced]}] "pins on their planned edges, fabric at the band's height [lrange $misplaced 0 4]"
+result [expr {![llength $misplaced]}] "pins on their planned edges, fabric beside the bank field [lrange $misplaced 0 4]"
 result [expr {![llength $off_layer]}] "pins on M4 to M7 [lrange $off_layer 0 4]"
 
 # LAYERS
