@@ -7,9 +7,25 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The trunks are routed on M5 to M7, which have about a third of the
-# resistance that the platform assumes for clock wires.
-set_wire_rc -clock -layer M5
+# CLOCK WIRE RC
+# The tree is built against the trunk layers, which have about a third of the
+# resistance that the platform assumes for clock wires. Its leaf nets are
+# routed on M2 and M3 with the signals, so once the tree stands they are
+# estimated again with those layers' RC. The builder takes one RC for every
+# clock net, and so does estimate_parasitics.
+set_wire_rc -clock -layers $clock_trunk_rc_layers
+
+proc estimate_clock_parasitics {} {
+    global clock_trunk_rc_layers clock_leaf_rc_layers
+    set_wire_rc -clock -layers $clock_trunk_rc_layers
+    estimate_parasitics -placement
+    set_wire_rc -clock -layers $clock_leaf_rc_layers
+    lassign [clock_network_nets [ord::get_db_block]] trunks leaves
+    foreach net $leaves {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+    }
+    set_wire_rc -clock -layers $clock_trunk_rc_layers
+}
 
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -101,12 +117,116 @@ detailed_placement
 # wrapper. Taking the pins off during the tree left those gates without load,
 # and the macros then came out from 90 ps before the earliest register to
 # 390 ps after the latest.
+# The builder's double spacing is left off: global route gives it to the
+# trunk nets alone.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -buf_list BUFx12_ASAP7_75t_L \
-    -macro_clustering_size 4 -macro_clustering_max_diameter 20
+    -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
+    -apply_ndr none
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_parasitics
+
+# LATENCY TRIM
+# The builder balances the gated trees against the free one by its own
+# estimates. On the clock routes of run release-5 the spread at SS was
+# 82 ps, from a state bank's data gate at the early end to the result
+# store's job gate at the late end, with 98% of the sinks within 50 ps. Each
+# tree node whose whole fan-out comes early gets delay buffers at its input,
+# as many as fit below the latest sink, from the root down, until the spread
+# is within the window. Trimmed at the leaf drivers alone, the tree took
+# 4,027 buffers.
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Earliest and latest clk sink at SS below each node, and each node's parent
+proc clock_tree_nodes {} {
+    set nodes {}
+    set parents {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        set time [expr {[dict get $corners SS] * 1e12}]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set child ""
+        while {1} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || [clock_input $driver] eq "NULL"} {
+                break
+            }
+            set name [$driver getName]
+            if {[dict exists $nodes $name]} {
+                lassign [dict get $nodes $name] first last
+                dict set nodes $name [list [expr {min($first, $time)}] [expr {max($last, $time)}]]
+            } else {
+                dict set nodes $name [list $time $time]
+            }
+            if {$child ne ""} {
+                dict set parents $child $name
+            }
+            set child $name
+            set net [[clock_input $driver] getNet]
+        }
+    }
+    return [list $nodes $parents]
+}
+
+proc node_depth {name parents} {
+    set depth 0
+    while {[dict exists $parents $name]} {
+        set name [dict get $parents $name]
+        incr depth
+    }
+    return $depth
+}
+
+set trim_buffers 0
+set trim_step 20.0 ;# one BUFx12 ahead of a tree buffer at SS
+for {set round 0} {$round < $clock_trim_rounds} {incr round} {
+    lassign [clock_tree_nodes] nodes parents
+    set times [concat {*}[dict values $nodes]]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts [format "clk spread at SS before trim round %d: %.1f ps" $round [expr {$latest - [tcl::mathfunc::min {*}$times]}]]
+    set floor [expr {$latest - $clock_trim_window_ps}]
+    set order [lsort -integer -index 1 [lmap name [dict keys $nodes] {list $name [node_depth $name $parents]}]]
+    set shifts {}
+    set added 0
+    foreach entry $order {
+        set name [lindex $entry 0]
+        set shift [expr {[dict exists $parents $name] ? [dict get $shifts [dict get $parents $name]] : 0.0}]
+        lassign [dict get $nodes $name] first last
+        set count [expr {min(int(ceil(($floor - $first - $shift) / $trim_step)), int(($latest - $last - $shift) / $trim_step))}]
+        if {$count >= 1} {
+            set driver [$block findInst $name]
+            set input [clock_input $driver]
+            set location [lmap coordinate [$driver getLocation] {ord::dbu_to_microns $coordinate}]
+            set load [sta::find_pin "[$driver getName]/[[$input getMTerm] getName]"]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $load -location $location \
+                    -buffer_name clk_trim_$trim_buffers -net_name clk_trim
+                incr trim_buffers
+                incr added
+            }
+            set shift [expr {$shift + $count * $trim_step}]
+        }
+        dict set shifts $name $shift
+    }
+    if {!$added} {
+        break
+    }
+    detailed_placement
+    estimate_clock_parasitics
+}
+puts "clk trim: $trim_buffers buffers"
 
 # CONTROL CLOCK DELAY
 # ctl_clk and clk are timed as one synchronous system, but the builder
@@ -123,7 +243,7 @@ foreach iterm [$port_buffer getITerms] {
 set delay_buffers 0
 
 proc control_lag {} {
-    estimate_parasitics -placement
+    estimate_clock_parasitics
     return [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival ctl_clk SS]}]
 }
 
@@ -153,7 +273,7 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 # The chains join fab_clk to the core clocks only while they shift.
 set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # TIMING REPAIR
 # Setup at SS, hold at both corners. Setup repair stops after 300
@@ -172,9 +292,21 @@ set_dont_use [get_lib_cells HB*]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+estimate_clock_parasitics
 
 # REPORTS
 source flow/stage_report.tcl
+
+# CLOCK ROUTES
+# The clock nets are routed alone on their layers and the tree is read on
+# those routes, which is what global route gives it where the signals leave
+# room. Signal nets carry no parasitics then, so only clock figures are
+# printed.
+set_routing_layers -signal M2-M7 -clock $clock_trunk_layers
+lassign [clock_network_nets $block] trunks leaves
+set_nets_to_route [net_names [concat $trunks $leaves]]
+global_route
+estimate_parasitics -global_routing
+report_clock_tree "clock routes"
 
 write_db $stage_dir/9_cts.odb

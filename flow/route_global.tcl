@@ -18,19 +18,19 @@ set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
 set_routing_layers -signal M2-M7 -clock $clock_trunk_layers
 
 # CLOCK SPACING
-# The tree builder gives 848 of its nets double spacing. With that spacing,
-# global route had not removed the overflow in the lane register files after
-# 20 minutes, and without it routed clean in under six, so the clock nets
-# take the default rule.
+# The tree builder's double spacing on 848 of its nets, leaf nets in the lane
+# register files among them, kept global route from removing the overflow
+# there after 20 minutes. Double spacing on the 2,370 trunk nets alone, which
+# include the register files' gated word clocks, was dropped by the router on
+# congested nets and still left overflow in the ninth extra pass (run
+# lanes-1), where the default rule routed clean at once (run field-2). The
+# clock nets take the default rule.
 set block [ord::get_db_block]
-set spaced_nets 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
-        incr spaced_nets
     }
 }
-puts "default rule restored on $spaced_nets clock nets"
 
 # LAYER ADJUSTMENT
 # Without an adjustment the router counts every track as free: its resource
@@ -42,21 +42,23 @@ puts "default rule restored on $spaced_nets clock nets"
 # extra passes, all in the column of the east inner macro, where the read
 # buses of the east banks cross on M6. Taking 0.35 on M2 for its followpin
 # rails moved demand to M4 and M6 and left 129, and a placement density of
-# 0.50 left 164 with 10% more wire, so neither is used. With the clock nets
-# the router's extra passes took about two minutes each and had not cleared
-# the overflow after 11, so the passes are bounded, overflow that is left is
-# allowed and reported, and the detailed router takes it. With 0.25 on M6
-# and M7 as well, 10 of the 17 overflows that were left lay on M6 (run
+# 0.50 left 164 with 10% more wire, so neither is used. With 0.25 on M6 and
+# M7 as well, 10 of the 17 overflows that were left lay on M6 (run
 # release-3), whose reserved tracks are already out of the grid, so M6 and
-# M7 take no adjustment.
+# M7 take no adjustment. The bank columns route without overflow (run
+# field-2), so overflow that the bounded extra passes leave stops the stage.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # ROUTE
-global_route -congestion_report_file $stage_dir/10_congestion.rpt -allow_congestion \
+global_route -congestion_report_file $stage_dir/10_congestion.rpt \
     -congestion_iterations $congestion_passes -verbose
 estimate_parasitics -global_routing
+
+# CLOCK ON ROUTED WIRES
+# Spread, latency and clock pin slew as routed, before any repair moves a cell
+report_clock_tree "global route"
 
 # REPAIR ON ROUTED WIRES
 # Each repair moves cells, and only the nets that they touch are routed again.
@@ -64,7 +66,7 @@ repair_design -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_design.rpt \
-    -allow_congestion -congestion_iterations $congestion_passes
+    -congestion_iterations $congestion_passes
 estimate_parasitics -global_routing
 
 # Setup repair is bounded, and hold repair, when it runs, has the kit's hold
@@ -101,7 +103,7 @@ puts "hold pins given a delay cell: [llength $hold_pins] ([join $hold_pins {, }]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_timing.rpt \
-    -allow_congestion -congestion_iterations $congestion_passes
+    -congestion_iterations $congestion_passes
 check_placement -verbose
 estimate_parasitics -global_routing
 

@@ -90,18 +90,112 @@ set trunk_layers {M5 M7}
 # At 0.62 the placer packed the logic into the middle 70% of the width.
 set place_density 0.50
 
+# CLOCK TREE
+# Wire RC of the tree's trunk nets and of its leaf nets, each the average of
+# the layers that those nets are routed on.
+set clock_trunk_rc_layers {M5 M6 M7}
+set clock_leaf_rc_layers {M2 M3}
+# Widest spread of clk arrivals at SS on the clock routes once the early
+# branches are delayed, which leaves the rest of the 80 ps to the signal
+# routing around the tree.
+set clock_trim_window_ps 50.0
+set clock_trim_rounds 3
+
+# Trunk and leaf nets of the clock network, traced from the clock ports
+# through buffers, inverters and clock gates. A leaf net drives only register
+# and macro clock pins; every other net of the network is a trunk net.
+proc clock_network_nets {block} {
+    set repeaters {}
+    foreach lib_cell [get_lib_cells *] {
+        if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+            dict set repeaters [get_name $lib_cell] 1
+        }
+    }
+    set queue {}
+    foreach port {clk ctl_clk fab_clk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    set seen {}
+    set trunks {}
+    set leaves {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getId]]} {
+            continue
+        }
+        dict set seen [$net getId] 1
+        set trunk 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[dict exists $repeaters [$master getName]] || ([string match ICG* [$master getName]] && $pin eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                        set trunk 1
+                    }
+                }
+            } elseif {![$master isBlock] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+                set trunk 1
+            }
+        }
+        if {$trunk} {
+            lappend trunks $net
+        } else {
+            lappend leaves $net
+        }
+    }
+    return [list $trunks $leaves]
+}
+
+# Names of database nets as the timer's commands take them
+proc net_names {nets} {
+    return [lmap net $nets {string map {\\ {}} [$net getName]}]
+}
+
+# Spread and latency of each clock at each corner loaded, and the worst
+# clock pin slew against the specification's 60 ps
+proc report_clock_tree {label} {
+    dict for {clock pins} [::clock_arrival::latencies {}] {
+        foreach corner [get_scenes] {
+            set times [lmap {pin corners} $pins {expr {[dict get $corners $corner] * 1e12}}]
+            puts [format "%s: %-8s %-3s spread %5.1f ps, latency %.1f to %.1f ps" $label $clock $corner \
+                [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+                [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        }
+    }
+    set worst_slew 0.0
+    set slow_pins 0
+    foreach pin [sta::all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        set worst_slew [expr {max($worst_slew, $slew)}]
+        if {$slew > 60.0} {
+            puts [format "%s: %s slew %.1f ps" $label [get_full_name $pin] $slew]
+            incr slow_pins
+        }
+    }
+    puts [format "%s: clock pin slew worst %.1f ps, %d pins over 60 ps" $label $worst_slew $slow_pins]
+}
+
 # ROUTING
 # Global router's share of tracks held back, by layer (see route_global.tcl).
 # M6 and M7 keep every track that the reserved ones leave: the kit's 0.25 on
 # them left most of the overflow of run release-3 on M6.
 set layer_adjustments {M2-M5 0.25}
-# Iterations of hold repair on global-route parasitics; 0 leaves hold to the
-# tree stage's repair. On the spread-fence placement with 0.25 on M2 to M5,
-# 4,303 endpoints missed hold (worst -282.5 ps, TNS -96.1 ns); repair took
-# TNS to -4.2 ns in about 3,300 iterations and 77 minutes and then stood
-# still, with the worst at -162.2 ps in u_chan_seq, while it went on adding
-# cells (run release-5). Those misses follow the clock, not the data.
-set route_hold_iterations 0
+# Iterations of hold repair on global-route parasitics. On the star band,
+# where the clock leaf nets detoured around the overflow, repair stood still
+# at -4.2 ns TNS after about 3,300 iterations and 77 minutes (run release-5).
+# On the bank columns the misses are small (-9.3 ps at SS and -12.4 ps at FF,
+# run field-2).
+set route_hold_iterations 500
 # Delay cell for a hold endpoint that repair leaves.
 set hold_pin_cell HB1xp67_ASAP7_75t_R
 # Passes of the detailed router: its full schedule, which ends early once a

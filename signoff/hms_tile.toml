@@ -161,7 +161,7 @@ sources.VSS = [
 [[coverage.exclude]]
 module = "chan_seq"
 text = ["if (!(store_hold && store_lane == 3'(l))) begin"]
-reason = "a lane reaches READY at the earliest 31 cycles after the store took its last channel (dispatch and the 29-pair load), while the store holds the lane's result port for 14 cycles"
+reason = "a lane reaches READY at the earliest 31 cycles after the store took its last channel (dispatch and the 29-pair load), while the store holds the lane's result port for 13 cycles"
 
 [[coverage.exclude]]
 module = "chan_seq"
