@@ -72,9 +72,9 @@ estimate_parasitics -global_routing
 # Setup repair is bounded, and hold repair, when it runs, has the kit's hold
 # cells, as after the tree, and a bound of its own (see settings.tcl).
 repair_timing -setup -max_iterations 300 -verbose
-if {$route_hold_iterations > 0} {
+if {$route_hold_buffer_percent > 0} {
     unset_dont_use [get_lib_cells HB*]
-    repair_timing -hold -hold_margin 5 -max_iterations $route_hold_iterations -verbose
+    repair_timing -hold -hold_margin 5 -max_buffer_percent $route_hold_buffer_percent -verbose
     set_dont_use [get_lib_cells HB*]
 }
 

@@ -190,12 +190,14 @@ proc report_clock_tree {label} {
 # M6 and M7 keep every track that the reserved ones leave: the kit's 0.25 on
 # them left most of the overflow of run release-3 on M6.
 set layer_adjustments {M2-M5 0.25}
-# Iterations of hold repair on global-route parasitics. On the star band,
-# where the clock leaf nets detoured around the overflow, repair stood still
-# at -4.2 ns TNS after about 3,300 iterations and 77 minutes (run release-5).
-# On the bank columns the misses are small (-9.3 ps at SS and -12.4 ps at FF,
-# run field-2).
-set route_hold_iterations 500
+# Bound of hold repair on global-route parasitics, in buffers per hundred
+# cells. On the star band, where the clock leaf nets detoured around the
+# overflow, repair stood still at -4.2 ns TNS after about 3,300 iterations
+# and 77 minutes (run release-5). On the read lanes it took TNS from -4.1 ns
+# to the one scan input left at -3.0 ps with about 620 buffers, then went on
+# adding a buffer an iteration at that input past 1,400, which its iteration
+# bound did not stop (run lanes-1). The scan input takes a delay cell below.
+set route_hold_buffer_percent 0.8
 # Delay cell for a hold endpoint that repair leaves.
 set hold_pin_cell HB1xp67_ASAP7_75t_R
 # Passes of the detailed router: its full schedule, which ends early once a

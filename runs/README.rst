@@ -98,3 +98,11 @@ that decided something has its own record beside this file.
      - 1,884 (10 extra passes, allowed)
      - 91,472 after one pass
      - not read
+   * - field-2
+     - bank columns on the frozen RTL; detailed route stopped after its first pass
+     - -6.8 (global-route parasitics)
+     - -17.9
+     - -12.4 (FF, global-route parasitics)
+     - 0 (no extra pass needed after the tree)
+     - 61,285 after the first pass
+     - not read
