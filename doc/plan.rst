@@ -508,6 +508,13 @@ In ``shift`` mode the three clocks run at 10 ns in phase, ``scan_en`` is 1 and
 both resets are held inactive. There are eight scan chains. Every clock gate
 is an ASAP7 ``ICG`` cell whose test enable is ``scan_en``.
 
+The trunk nets of the clock tree (every clock net but the leaf nets to
+register and macro clock pins) are routed on M5 to M7, and below M5 they have
+pin access only. Pin access is, at each pin of the net, the vias from the
+pin's layer up to M5 with their landings and any wire or router patch on M1
+to M4, where each such shape lies wholly within 1.0 um of that pin's shape.
+Any other trunk shape below M5 breaks the rule.
+
 Resets
 ------
 

@@ -493,7 +493,7 @@ vectors.
 Project checks
 --------------
 
-Three scripts judge the targets that the sign-off command does not measure.
+These scripts judge the targets that the sign-off command does not measure.
 Each ends with a ``FAIL`` line and a non-zero exit when its input is bad,
 missing or cannot be read, and prints ``NOT JUDGED`` for an item that the
 given stage cannot show.
@@ -517,6 +517,10 @@ given stage cannot show.
      - ``scripts/clock_skew.tcl``
      - CTS or routed database
      - core skew at SS, TT and FF
+   * - ``view-checks``
+     - ``scripts/view_abstract.py``, ``scripts/view_netlist.py``
+     - ``build/views``, final database, DEF and GDS
+     - abstract and netlist against the layout
 
 We left out what the command already judges: signal wires above M7
 (``routing``), legal placement and taps (``placement``), clock slew and the
@@ -601,23 +605,31 @@ items.
 * Threshold mix: SLVT at most 32% of the logic cells, fill, decap and taps
   left out. A cell of no known flavour fails.
 * Padding: every cell with five or more signal pins has a free site on each
-  side within its row. Fill and decap count as free, and a row end does not.
+  side within its row. The pins are counted from the cell's Liberty (inputs
+  and outputs, internal pins such as a flop's ``IQN`` left out), and a master
+  with signal pins in its LEF but no Liberty fails. Where the LEF counts
+  otherwise, the report prints both counts. Fill and decap count as free, and
+  a row end does not.
 * Reserved tracks: from the kit's M6 (horizontal) and M7 (vertical) tracks,
   the last of every group of four counted from the kit's offset is reserved.
   It must be absent from the routing grid, and no supply shape, via landing,
-  pin or (at ``routed``) signal wire may overlap its wire width.
+  router patch, pin or (at ``routed``) signal wire may overlap its wire
+  width. A cell or macro master with shapes of its own on M6 or M7 fails,
+  since the report does not place those on tracks (the kit's stop at M4).
+* Supply layers: VDD and VSS each have straps on M8 and on M9. Signal wires
+  and pins above M7 are left to the ``routing`` check of the sign-off command.
 * Clock trunks (at ``routed``): the clock network is traced from ``clk``,
   ``ctl_clk`` and ``fab_clk`` through buffers, inverters and clock gates. A
   leaf net drives only register and macro clock pins, and a repeater that
   drives nothing counts as a balancing load. Every other clock net is a trunk
-  net. Each trunk wire below M5 must lie within 1 um of one of the net's pins,
-  which leaves room for the router's access stack.
+  net. Below M5 a trunk net may have pin access only, as :doc:`plan` defines
+  it (Clocks and modes): vias up to M5 and wire on M1 to M4, each shape within
+  1.0 um of one of the net's pins. The report states this definition and
+  gives the wire length and via landings inside and beyond it.
 
-The Tcl binding of the wire decoder does not return a patch's offsets, so a
-minimum-area patch is taken as a wire-width square at its point. Such patches
-extend along the track rather than across it, so a patch that reaches a
-reserved track is unlikely to be missed. The report counts the patches by
-layer.
+The Tcl binding of the wire decoder does not return a patch's offsets, so the
+script reads them from the wire's own operands. Every failed item lists all
+its nets, cells or pins in the report file.
 
 On the first detailed placement (``8_place_detail``) every judged item
 passes, and the two routed items are not judged.
@@ -656,6 +668,35 @@ M6 wire on a reserved track, and a VDD strap was laid on a reserved M7 track:
    FAIL 1 clock trunk nets with 10.02 um below M5 beyond pin access (0.00 um within 1.0 um of a pin): clk
    conformance routed: 6 failed, 0 not judged at this stage
 
+On release-5's final database the report fails the trunk item only:
+
+.. code-block:: text
+
+   PASS SLVT 6.3% of cells (LVT 33093, RVT 58146, SLVT 6128), at most 32%
+   PASS 0 of 40508 cells with five or more signal pins lack a free site on a side
+   PASS 0 signal nets with wires on reserved tracks, of 160061 shapes on M6 and M7
+   PASS supply straps on M8 and M9 (VDD M8 14, VDD M9 13, VSS M8 14, VSS M9 12)
+   FAIL 424 clock trunk nets with 936.57 um of wire and 1760 via landings below M5 beyond pin access (pin access 1890.96 um, 32637 landings): net74, ...
+
+``make conformance-bad`` shows every routed item failing once.
+``tests/conformance_bad.tcl`` copies the final database and moves the longest
+M5 segment of a trunk net that lies 2 um or more from the net's pins to M3,
+moves the right neighbour of a padded cell against it, lays a 2 um M6 wire on
+a reserved track, swaps cells to SLVT up to 40% and removes the VSS straps on
+M8. ``tests/conformance_bad.sh`` then runs the report on the copy and on the
+original and expects each item to fail on its own fault, and the trunk
+length to grow by at least the moved segment. On release-5's database:
+
+.. code-block:: text
+
+   seen to fail (trunk, net74): FAIL 424 clock trunk nets with 991.89 um of wire and 1760 via landings below M5 beyond pin access ...
+       trunk wire beyond pin access: 936.57 um clean, 991.89 um bad, segment of 55.296 um moved
+   seen to fail (padding, u_fab_stage1.q[179]$_DFF_P_): FAIL 2 of 40508 cells with five or more signal pins lack a free site on a side: ...
+   seen to fail (reserved, net15557): FAIL 1 signal nets with wires on reserved tracks, of 160062 shapes on M6 and M7: net15557
+   seen to fail (slvt, SLVT): FAIL SLVT 40.0% of cells (LVT 28889, RVT 29531, SLVT 38947), at most 32%
+   seen to fail (supply, VSS): FAIL supply straps on M8 and M9 (VDD M8 14, VDD M9 13, VSS M8 0, VSS M9 12)
+   PASS conformance test: every injected fault fails its item
+
 Core skew
 ~~~~~~~~~
 
@@ -679,5 +720,66 @@ placement shows the check failing on it:
    clock_skew SS: 1 failed
 
 No CTS or routed database of the tile had been written when these checks
-were added, so the tree's skew and the two routed conformance items are not
-yet recorded.
+were added, so the tree's skew is not recorded here.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make view-checks`` judges the views in ``build/views`` against the layout
+that they were written from and writes its reports to ``build/view_checks``.
+It builds nothing, so a missing view or checkpoint fails it.
+
+* Abstract (``scripts/view_abstract.py``): the LEF's size equals the die of
+  ``final.def``, and the GDS outline layer holds exactly the die. Every pin of
+  the DEF is in the LEF and every LEF pin in the DEF and in the GDS, with the
+  same layer, die edge and shapes and, against the DEF, the same direction.
+  In the GDS each pin also needs its label on one of its shapes.
+* Reserved tracks in the abstract (same script): on M6 and M7 the LEF's
+  obstructions and pins must cover every shape that the GDS holds on that
+  layer, and must not overlap a reserved track's wire width except where the
+  tile itself has a shape on it. The report gives the share of each layer
+  under obstructions and the reserved track length blocked.
+* Netlist (``scripts/write_netlist.tcl`` and ``scripts/view_netlist.py``): a
+  netlist written from ``final.odb`` in a fresh session, without the cells
+  that have no signal pin as in the one that sign-off writes, is compared
+  with ``hms_tile.v`` by module, ports, instances, masters, pin connections,
+  assigns and wires.
+
+Each reader is strict, and a line that it does not understand fails the
+check. On release-5's views the pins, the outline and the netlist pass, and
+the abstract fails on M6 and M7:
+
+.. code-block:: text
+
+   PASS 0 of 913 pins with other shapes than in the DEF
+   PASS 0 of 913 pins with other shapes than in the GDS
+   FAIL M6: 0.006 um2 of the tile's own shapes outside the abstract's obstructions and pins
+   FAIL M6: obstructions cover 78.3% of the layer and 159137.09 of 203683 um of reserved track where the tile has no shape
+   FAIL M7: 0.005 um2 of the tile's own shapes outside the abstract's obstructions and pins
+   FAIL M7: obstructions cover 32.1% of the layer and 64959.50 of 203663 um of reserved track where the tile has no shape
+   PASS 0 cells of another master than in the database
+   PASS 0 cells with other pin connections than in the database
+
+``write_abstract_lef`` bloats every shape by ten pitches by default, which
+merges the tile's wires into obstructions across the reserved tracks, and
+leaves a few router patches at wire ends outside them (for example the M6
+patch at x = 152.604 to 152.638 um, y = 0.512 um). An abstract written from
+the same database with ``-bloat_factor 0`` passes every item, with 14.8% of M6
+and 4.8% of M7 under obstructions, but is 189 MB against 4.7 MB.
+
+``make view-checks-bad`` (``tests/view_checks_bad.sh``) runs the checks on
+copies of the views with one fault each, and each was seen to fail on
+release-5's views:
+
+.. code-block:: text
+
+   seen to fail (pin_moved): FAIL 1 of 913 pins with other shapes than in the DEF: axi_araddr[0]
+   seen to fail (pin_edge): FAIL 1 of 913 pins on another edge than in the DEF: axi_araddr[0] (N, DEF S)
+   seen to fail (pin_layer): FAIL 1 of 913 pins on other layers than in the DEF: axi_araddr[0]
+   seen to fail (outline): FAIL abstract size 320.814 by 162.540 um, die 320.760 by 162.540 um
+   seen to fail (whole_m6): FAIL M6: obstructions cover 100.0% of the layer and 203682.60 of 203683 um of reserved track where the tile has no shape
+   seen to fail (gate): FAIL 1 cells of another master than in the database: _073897_ (OR2x2_ASAP7_75t_R, database AND2x2_ASAP7_75t_R)
+   PASS view test: every bad view fails its check
+
+The moved pin also fails against the GDS, on its shape and its label. The
+Liberty views have not been compared with flat timing of the routed tile.

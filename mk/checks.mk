@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure. conformance and skew
 # take the database to judge, for example DB=build/flow/11_route_detail.odb.
-.PHONY: reset-xcheck conformance skew
+.PHONY: reset-xcheck conformance conformance-bad skew view-checks view-checks-bad
 
 SKEW_CORNERS := SS TT FF
 
@@ -12,6 +12,11 @@ conformance:
 	$(if $(DB),,$(error conformance needs DB=<placed, CTS or routed database>))
 	DB=$(DB) STAGE=$(STAGE) $(OPENROAD) scripts/conformance.tcl || (echo "FAIL conformance of $(DB)"; exit 1)
 
+# Each item of the report seen to fail once, on a copy of the final database
+# with one fault per item.
+conformance-bad:
+	sh tests/conformance_bad.sh $(STAGES)/final.odb $(BUILD)/conformance_bad
+
 # One session per corner, since each reads its own Liberty.
 skew:
 	$(if $(DB),,$(error skew needs DB=<CTS or routed database>))
@@ -20,3 +25,23 @@ skew:
 	    DB=$(DB) CORNER=$$corner $(OPENROAD) scripts/clock_skew.tcl || { echo "FAIL skew of $(DB) at $$corner"; status=1; }; \
 	done; \
 	exit $$status
+
+# VIEW CHECKS
+# The hand-off views against the final database, DEF and GDS. Nothing is
+# built here: a missing view or checkpoint fails the check.
+VIEW_CHECKS := $(BUILD)/view_checks
+
+view-checks:
+	mkdir -p $(VIEW_CHECKS)
+	status=0; \
+	python3 scripts/view_abstract.py --lef $(VIEWS)/hms_tile.lef --def $(STAGES)/final.def --gds $(VIEWS)/hms_tile.gds \
+	    --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef --tracks $(KIT)/openRoad/make_tracks.tcl --settings $(SETTINGS) \
+	    --report $(VIEW_CHECKS)/abstract.rpt || { echo "FAIL abstract view"; status=1; }; \
+	DB=$(STAGES)/final.odb NETLIST=$(VIEW_CHECKS)/final_db.v $(OPENROAD) scripts/write_netlist.tcl > $(VIEW_CHECKS)/write_netlist.log 2>&1 \
+	    && python3 scripts/view_netlist.py --view $(VIEWS)/hms_tile.v --database $(VIEW_CHECKS)/final_db.v \
+	    --report $(VIEW_CHECKS)/netlist.rpt || { echo "FAIL netlist view"; status=1; }; \
+	exit $$status
+
+# Each view check seen to fail once, on copies of the views with one fault.
+view-checks-bad:
+	MAKE="$(MAKE)" sh tests/view_checks_bad.sh $(VIEWS) $(BUILD)/view_checks_bad

@@ -67,6 +67,14 @@ proc microns {value} {
     return [ord::dbu_to_microns $value]
 }
 
+# Every name of a failed item goes to the report alone
+proc listing {label names} {
+    global report
+    if {[llength $names]} {
+        puts $report "    $label: [join $names { }]"
+    }
+}
+
 proc examples {names} {
     if {![llength $names]} {
         return ""
@@ -128,22 +136,50 @@ result [expr {$slvt_pct <= $slvt_limit_pct}] [format "SLVT %.1f%% of cells (LVT 
     $slvt_pct [dict get $flavour_count L] [dict get $flavour_count R] [dict get $flavour_count SL] $slvt_limit_pct]
 
 # PADDING
-# A cell with five or more signal pins needs a free site on each side in its
-# own row. Fill and decap cells count as free.
+# A cell with five or more signal pins in its Liberty needs a free site on
+# each side in its own row. Internal pins of the Liberty (IQN of the flops)
+# are not signal pins. Fill and decap cells count as free.
 set padded_masters {}
+set pin_count_differs {}
+set no_liberty {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[dict exists $padded_masters $name] || [$master isBlock]} {
         continue
     }
-    set signal_pins 0
+    set lef_pins 0
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr lef_pins
+        }
+    }
+    set lib_cell [get_lib_cells -quiet */$name]
+    if {[llength $lib_cell] != 1} {
+        # Taps, fill and decap cells have no Liberty view and no signal pin
+        if {$lef_pins} {
+            lappend no_liberty $name
+        }
+        dict set padded_masters $name 0
+        continue
+    }
+    set signal_pins 0
+    foreach lib_pin [get_lib_pins -of_objects $lib_cell] {
+        if {[get_property $lib_pin direction] in {input output bidirect tristate}} {
             incr signal_pins
         }
     }
+    if {$signal_pins != $lef_pins} {
+        lappend pin_count_differs "$name ($signal_pins in Liberty, $lef_pins in LEF)"
+    }
     dict set padded_masters $name [expr {[$master getType] eq "CORE" && $signal_pins >= 5}]
+}
+set padded_kinds [llength [lmap {name padded} $padded_masters {if {$padded} {set name} continue}]]
+result [expr {![llength $no_liberty]}] \
+    "[llength $no_liberty] cell masters with signal pins but no Liberty pin list[examples $no_liberty]"
+line "padding: $padded_kinds of [dict size $padded_masters] cell masters have five or more signal pins in the Liberty"
+foreach difference $pin_count_differs {
+    line "    pin count differs: $difference"
 }
 
 set rows {}
@@ -207,6 +243,7 @@ dict for {y members} $row_cells {
 }
 result [expr {$padded > 0 && ![llength $crowded]}] \
     "[llength $crowded] of $padded cells with five or more signal pins lack a free site on a side[examples $crowded]"
+listing "cells without padding" $crowded
 
 # RESERVED TRACKS
 # The kit's M6 and M7 tracks, of which the last of every group of four from
@@ -285,9 +322,11 @@ proc via_layer_boxes {via} {
     return [dict get $via_boxes $name]
 }
 
-# Wire shapes of a net as {layer x0 y0 x1 y1 kind}, kind wire or via
+# Wire shapes of a net as {layer x0 y0 x1 y1 kind}, kind wire, via or patch
 proc wire_shapes {wire} {
     set shapes {}
+    set rect_offsets {}
+    set rect_index 0
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set layer NULL
@@ -335,23 +374,30 @@ proc wire_shapes {wire} {
                 set half [expr {[$layer getWidth] / 2}]
             } \
             $::odb::dbWireDecoder_RECT {
-                # The Tcl binding cannot return a patch's offsets, so a patch
-                # is taken as a wire-width square at its point. Minimum-area
-                # patches extend along the track, not across it.
-                global patches
-                dict incr patches [$layer getName]
-                lappend shapes [list [$layer getName] [expr {$last_x - $half}] [expr {$last_y - $half}] \
-                    [expr {$last_x + $half}] [expr {$last_y + $half}] patch]
+                # The decoder cannot give a patch's offsets to Tcl, so they
+                # are read from the wire's operands, in the same order.
+                # Opcode 14 is a patch, followed by its other three offsets.
+                if {!$rect_index} {
+                    for {set index 0} {$index < [$wire length]} {incr index} {
+                        if {([$wire getOpcode $index] & 31) == 14} {
+                            lappend rect_offsets [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+                        }
+                    }
+                }
+                lassign [lindex $rect_offsets $rect_index] dx0 dy0 dx1 dy1
+                incr rect_index
+                lappend shapes [list [$layer getName] [expr {$last_x + $dx0}] [expr {$last_y + $dy0}] \
+                    [expr {$last_x + $dx1}] [expr {$last_y + $dy1}] patch]
             }
     }
     return $shapes
 }
 
 # Signal wires, pins and supply shapes on the reserved tracks
-set patches {}
 set routed_nets 0
 set signal_hits {}
 set supply_hits 0
+set strap_count {}
 set pin_hits {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -368,7 +414,9 @@ foreach net [$block getNets] {
                         incr supply_hits [on_reserved supply $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
                     }
                 } else {
-                    incr supply_hits [on_reserved supply [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    set layer [[$shape getTechLayer] getName]
+                    dict incr strap_count "[$net getName] $layer"
+                    incr supply_hits [on_reserved supply $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 }
             }
         }
@@ -395,21 +443,63 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-if {[dict size $patches]} {
-    line "patches by layer: $patches"
+
+# Masters with shapes of their own on M6 and M7, which this report does not
+# place on tracks (the kit's cells and macros stop at M4)
+set high_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $high_masters [$master getName]]} {
+        continue
+    }
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            lappend boxes {*}[$mpin getGeometry]
+        }
+    }
+    set high 0
+    foreach box $boxes {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] in {M6 M7}} {
+            set high 1
+        }
+    }
+    dict set high_masters [$master getName] $high
 }
+set high_masters [lmap {name high} $high_masters {if {$high} {set name} continue}]
+result [expr {![llength $high_masters]}] "[llength $high_masters] cell or macro masters with shapes on M6 or M7[examples $high_masters]"
 result [expr {$supply_hits == 0}] \
     "$supply_hits of [dict get $tested supply] supply shapes and via landings on M6 and M7 lie on reserved tracks"
 result [expr {![llength $pin_hits]}] \
     "[llength $pin_hits] of [dict get $tested pin] pin shapes on M6 and M7 lie on reserved tracks[examples $pin_hits]"
+listing "pins on reserved tracks" $pin_hits
 set signal_hits [lsort -unique $signal_hits]
 if {$stage eq "routed"} {
     result [expr {$routed_nets > 0}] "$routed_nets signal nets carry routed wires"
     result [expr {![llength $signal_hits]}] \
         "[llength $signal_hits] signal nets with wires on reserved tracks, of [dict get $tested signal] shapes on M6 and M7[examples $signal_hits]"
+    listing "nets on reserved tracks" $signal_hits
 } else {
     not_judged "signal wires on reserved tracks, which need a routed database"
 }
+
+# SUPPLY LAYERS
+# M8 and M9 carry the supply grid. That no signal wire or pin lies above M7
+# is judged by the sign-off command's routing check (top_layer M7).
+set straps {}
+set missing {}
+foreach supply {VDD VSS} {
+    foreach layer {M8 M9} {
+        set count [expr {[dict exists $strap_count "$supply $layer"] ? [dict get $strap_count "$supply $layer"] : 0}]
+        lappend straps "$supply $layer $count"
+        if {!$count} {
+            lappend missing "$supply $layer"
+        }
+    }
+}
+result [expr {![llength $missing]}] "supply straps on M8 and M9 ([join $straps {, }])"
+listing "no straps" $missing
 
 # CLOCK NETWORK
 # Traced from the clock ports through buffers, inverters and the clock pins
@@ -482,19 +572,25 @@ while {[llength $queue]} {
 line "clock network: [llength $trunk_nets] trunk nets, $leaf_nets leaf nets, $clock_sinks register and macro clock pins, $dummy_loads balancing loads"
 
 # CLOCK TRUNK LAYERS
-# Below M5 a trunk net may only reach its pins: every such wire must lie
-# within the access margin of one of the net's pins.
+# Pin access is all that a trunk net may have below M5: at each of its pins
+# (cell pins and ports), the vias from the pin's layer up to M5 with their
+# landings, and wire and router patches on M1 to M4, each shape lying
+# wholly within the access margin of that pin's shape.
 if {$stage ne "routed"} {
     not_judged "clock trunk layers, which need a routed database"
 } else {
     set access_margin_um 1.0
+    line [format "pin access: vias to %s and wire on M1 to M4, each shape within %.1f um of a pin of its net" \
+        $trunk_lowest $access_margin_um]
     set lowest [[$tech findLayer $trunk_lowest] getRoutingLevel]
     set margin [ord::microns_to_dbu $access_margin_um]
     set unrouted {}
     set low_trunks {}
     set low_shapes {}
     set low_length 0
+    set low_vias 0
     set access_length 0
+    set access_vias 0
     foreach net $trunk_nets {
         set wire [$net getWire]
         if {$wire eq "NULL"} {
@@ -502,23 +598,17 @@ if {$stage ne "routed"} {
             continue
         }
         set access {}
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            lappend access [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
+        foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
             lappend access [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
                 [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         }
         set beyond 0
         foreach shape [wire_shapes $wire] {
             lassign $shape layer x0 y0 x1 y1 kind
-            if {$kind ne "wire" || [[$tech findLayer $layer] getRoutingLevel] >= $lowest} {
+            if {[[$tech findLayer $layer] getRoutingLevel] >= $lowest} {
                 continue
             }
-            set length [expr {max($x1 - $x0, $y1 - $y0)}]
+            set length [expr {$kind eq "via" ? 0 : max($x1 - $x0, $y1 - $y0)}]
             set inside 0
             foreach box $access {
                 lassign $box ax0 ay0 ax1 ay1
@@ -529,13 +619,15 @@ if {$stage ne "routed"} {
             }
             if {$inside} {
                 incr access_length $length
-            } else {
-                incr low_length $length
-                set beyond 1
-                if {[llength $low_shapes] < 5} {
-                    lappend low_shapes [format "%s %s (%.3f %.3f) to (%.3f %.3f)" [string map {\\ {}} [$net getName]] \
-                        $layer [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
-                }
+                incr access_vias [expr {$kind eq "via"}]
+                continue
+            }
+            incr low_length $length
+            incr low_vias [expr {$kind eq "via"}]
+            set beyond 1
+            if {[llength $low_shapes] < 5} {
+                lappend low_shapes [format "%s %s %s (%.3f %.3f) to (%.3f %.3f)" [string map {\\ {}} [$net getName]] \
+                    $layer $kind [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
             }
         }
         if {$beyond} {
@@ -544,11 +636,12 @@ if {$stage ne "routed"} {
     }
     result [expr {[llength $trunk_nets] > 0 && ![llength $unrouted]}] \
         "[llength $unrouted] of [llength $trunk_nets] clock trunk nets without wires[examples $unrouted]"
-    result [expr {![llength $low_trunks]}] [format "%d clock trunk nets with %.2f um below %s beyond pin access (%.2f um within %.1f um of a pin)%s" \
-        [llength $low_trunks] [microns $low_length] $trunk_lowest [microns $access_length] $access_margin_um [examples $low_trunks]]
+    result [expr {![llength $low_trunks]}] [format "%d clock trunk nets with %.2f um of wire and %d via landings below %s beyond pin access (pin access %.2f um, %d landings)%s" \
+        [llength $low_trunks] [microns $low_length] $low_vias $trunk_lowest [microns $access_length] $access_vias [examples $low_trunks]]
     foreach shape $low_shapes {
         line "    $shape"
     }
+    listing "trunk nets below $trunk_lowest" $low_trunks
 }
 
 # SUMMARY
