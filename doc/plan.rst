@@ -777,13 +777,22 @@ Floorplan
 
 The core is 316.4 by 158.2 um, with the long axis west to east. The front
 end (load, store, conductance and compliance units, sequencer, host port,
-ingress and egress) takes the middle 60 um of the width. The banks stand in
-five columns on each side of it, and the lanes take the rest of the core
-towards the west and east edges and whatever the columns leave free. Each
-column holds two banks, one against the south edge of the core and one
-against the north edge, with its pin edge towards the front end, so the
-middle of every column is open to logic and to west-east wiring on M2, M4 and
-M6. Over a bank only M6 runs west to east.
+ingress and egress) takes the middle 70 um of the width. The banks stand in
+five columns on each side of it, and the solver lanes take the rest of the
+core towards the west and east edges and whatever the columns leave free.
+Each column holds two banks, one against the south edge of the core and one
+against the north edge, so the middle of every column is open to logic and
+to west-east wiring on M2, M4 and M6. Over a bank only M6 runs west to east.
+
+The banks of a group face each other across one gap, which holds their read
+registers and the group's read lanes (``gen_side[0]`` west, ``gen_side[1]``
+east), so that only the lanes' words go on to the front end. In the first
+arrangement of the columns every bank faced the front end, and the second
+parameter bank's read registers were placed on both sides of the first
+parameter column. Their clock net then crossed that column, and on
+global-route parasitics ``clk`` spread 100.0 ps at SS with 40 clock pins over
+60 ps of slew (run lanes-1). Facing pairs took that to 61.4 ps and 32 pins,
+worst 66.3 ps (run lanes-2).
 
 .. list-table:: Bank columns, from the front end outwards (west side; the east side mirrors it with banks 4 to 7, command 2 and 3, compliance and parameter 2 and 3)
    :header-rows: 1
@@ -791,54 +800,56 @@ M6. Over a bank only M6 runs west to east.
    * - column
      - south bank
      - north bank
+     - pins face
      - width, um
      - blocked height, um
    * - 1
      - state 0
      - state 1
+     - column 2
      - 8.36
      - 67.2
    * - 2
      - state 2
      - state 3
+     - column 1
      - 8.36
      - 67.2
    * - 3
      - command 0
      - command 1
+     - the front end
      - 8.36
      - 67.2
    * - 4
      - compliance 0
      - parameter 0
+     - column 5
      - 16.72
      - 126.0
    * - 5
      - compliance 1
      - parameter 1
+     - column 4
      - 16.72
      - 126.0
 
-The columns with the shortest banks stand nearest the front end, where the
-most wires pass them. Columns are 7.5 um apart, which leaves at least one M5
-strap pitch between the 1 um halos, so that a strap of the power grid falls
-in every gap. Each gap holds the read registers of the wrappers whose pins
-face it and, on each side, the read lanes of that side (``gen_side[0]`` west,
-``gen_side[1]`` east) are placed beside the banks by the placer, since their
-inputs are the banks' whole read data and only the lanes go on to the front
-end. The field spans x = 34.3 to 286.5 um, which leaves the lanes 32 um at
-each end.
+A gap shared by two facing columns is 12 um wide, and every other gap
+7.5 um, which leaves at least one M5 strap pitch between the 1 um halos, so
+that a strap of the power grid falls in every gap. The field spans x = 20.3
+to 300.5 um, which leaves the lanes 18 um at each end besides the open middle
+of the columns.
 
 Streams and the core clock enter on the north edge, AXI4-Lite and scan on the
 south edge, ``fab_clk`` and ``fab_in`` on the west edge and ``fab_out`` on the
 east edge. The two fabric stages stand in the gaps nearest one and two thirds
-of the width (x = 99.6 and 215.6 um). Each fabric bit keeps one M6 track across
-the tile. Its pins lie on that track and both stage registers in the row
-nearest to it, so the 256 bits are spread over the height of the field and
-every segment runs straight. Utilization means standard-cell plus macro area
-over core area and starts at 52%. Cells with their padding fill about 43% of
-the free core after placement, so the placer spreads them at a density of
-0.50 over the whole core.
+of the width (x = 106.0 and 204.7 um). Each fabric bit keeps one M6 track
+across the tile. Its pins lie on that track and both stage registers in the
+row nearest to it, so the 256 bits are spread over the height of the field
+and every segment runs straight. Utilization means standard-cell plus macro
+area over core area and starts at 52%. Cells with their padding fill about
+43% of the free core after placement, so the placer spreads them at a density
+of 0.50 over the whole core.
 
 Cut budget
 ~~~~~~~~~~
@@ -857,7 +868,7 @@ again on the global placement, where cells of the front end and the lanes
 also spread over the open middle of the columns and global route judges the
 result.
 
-.. list-table:: Cut budget of the floorplan (run lanes-1, before placement)
+.. list-table:: Cut budget of the floorplan (run lanes-2, before placement)
    :header-rows: 1
 
    * - cut at x, um
@@ -866,73 +877,73 @@ result.
      - free M4
      - free M6
      - share
-   * - 50.1
+   * - 36.2
      - west 5
      - 200
      - 761
      - 1,649
      - 8.3%
-   * - 74.4
+   * - 64.9
      - west 4
-     - 728
+     - 726
      - 761
      - 1,649
-     - 30.2%
-   * - 94.4
+     - 30.1%
+   * - 85.0
      - west 3
      - 726
      - 1,986
      - 1,649
      - 20.0%
-   * - 110.3
+   * - 100.8
      - west 2
      - 882
      - 1,986
      - 1,649
      - 24.3%
-   * - 126.2
+   * - 121.2
      - west 1
-     - 1,279
+     - 1,268
      - 1,986
      - 1,649
-     - 35.2%
-   * - 132.2
+     - 34.9%
+   * - 127.2
      - front end, west
      - 1,268
      - 3,386
      - 1,649
      - 25.2%
-   * - 188.6
+   * - 193.6
      - front end, east
      - 1,499
      - 3,386
      - 1,649
      - 29.8%
-   * - 194.6
+   * - 199.6
      - east 1
-     - 1,522
+     - 1,499
      - 1,986
      - 1,649
-     - 41.9%
-   * - 210.5
+     - 41.2%
+   * - 219.9
      - east 2
-     - 1,070
+     - 1,062
      - 1,986
      - 1,649
-     - 29.4%
-   * - 226.3
+     - 29.2%
+   * - 235.8
      - east 3
      - 911
      - 1,986
      - 1,649
      - 25.1%
-   * - 246.4
+   * - 255.8
      - east 4
-     - 946
+     - 911
      - 761
      - 1,649
-     - 39.3%
-   * - 270.6
+     - 37.8%
+   * - 284.6
      - east 5
      - 395
      - 761
@@ -944,7 +955,9 @@ columns gave 72.6% at the inner state columns (run field-2), and the earlier
 floorplan, one band across the middle with the front end in its centre, 70.2%
 before placement and 81.3% once placed at x = 203 um. Global route of that
 placement after the tree left 1,865 overflows on M6 there (run release-5).
-The read lanes took the worst cut to 41.9%.
+The read lanes took the worst cut to 41.9% with every bank facing the front
+end (run lanes-1) and to 41.2% with facing pairs. Once placed, the worst cut
+of lanes-2 takes 62.2%, against 72.3% for lanes-1.
 
 Unit interfaces
 ---------------

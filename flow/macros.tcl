@@ -36,14 +36,14 @@ proc bank {kind index} {
 
 # FIELD
 # The banks stand in columns on both sides of the front end, which holds the
-# load, store, conductance and compliance units where every read bus ends.
-# Each column holds two banks, one against the south edge of the core and
-# one against the north edge, with the pin edges towards the front end. The
-# middle of every column stays open, so that the buses of the outer columns
-# pass the inner ones on M4 and M6 over logic rows rather than on M6 alone
-# over a bank. Columns with the shortest banks stand nearest the front end,
-# where the most buses pass them. The lanes, whose ports are narrow, take
-# the rest of the core towards the west and east edges.
+# load, store, conductance and compliance units. Each column holds two
+# banks, one against the south edge of the core and one against the north
+# edge, so the middle of every column stays open to logic rows and to
+# west-east wiring on M2, M4 and M6. The banks of a group face each other
+# across one gap, which holds their read registers and the group's read
+# lanes, so that only the lanes' 32-bit words go on to the front end. The
+# lanes, whose ports are narrow, take the rest of the core towards the west
+# and east edges.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_x1 [microns [$core xMax]]
@@ -56,7 +56,7 @@ set middle [expr {$core_x0 + $core_width / 2}]
 proc column_width {column} {
     global site_width
     set width 0.0
-    foreach {kind index} $column {
+    foreach {kind index} [lindex $column 1] {
         set width [expr {max($width, [microns [[[bank $kind $index] getMaster] getWidth]])}]
     }
     return [expr {$site_width * ceil($width / $site_width)}]
@@ -64,7 +64,7 @@ proc column_width {column} {
 
 proc place_column {column x orientation} {
     global core_y0 core_y1 row_height
-    lassign $column south_kind south_index north_kind north_index
+    lassign [lindex $column 1] south_kind south_index north_kind north_index
     set south [bank $south_kind $south_index]
     set north [bank $north_kind $north_index]
     set north_y [expr {$core_y1 - [microns [[$north getMaster] getHeight]]}]
@@ -75,27 +75,42 @@ proc place_column {column x orientation} {
     }
 }
 
+# The gap outside a column is shared when that column's pins face outwards
+# and the next column's face inwards.
+proc gap_after {columns index} {
+    global column_gap shared_gap
+    set next [lindex $columns [expr {$index + 1}]]
+    if {[lindex $columns $index 0] eq "out" && $next ne "" && [lindex $next 0] eq "in"} {
+        return $shared_gap
+    }
+    return $column_gap
+}
+
 # COLUMNS
-# The kit's banks have their pins on the west edge, so the west columns are
-# mirrored. Between two columns is a gap for the wrappers' read registers
-# and the pin escapes; the gaps near one and two thirds of the width also
-# take the fabric stages.
+# The kit's banks have their pins on the west edge (R0). A west column whose
+# pins face the front end, or an east one whose pins face away from it, is
+# mirrored. The gaps near one and two thirds of the width also take the
+# fabric stages.
 set gaps {}
 set x [expr {$site_width * round(($middle - $front_end_width / 2) / $site_width)}]
-foreach column $west_columns {
+foreach column $west_columns index [lsearch -all $west_columns *] {
     set x [expr {$x - [column_width $column]}]
-    place_column $column $x MY
-    lappend gaps [list [expr {$x - $column_gap}] $x]
-    set x [expr {$x - $column_gap}]
+    place_column $column $x [expr {[lindex $column 0] eq "in" ? "MY" : "R0"}]
+    set gap [gap_after $west_columns $index]
+    set gap [expr {$site_width * round($gap / $site_width)}]
+    lappend gaps [list [expr {$x - $gap}] $x]
+    set x [expr {$x - $gap}]
 }
 set west_end $x
 
 set x [expr {$site_width * round(($middle + $front_end_width / 2) / $site_width)}]
-foreach column $east_columns {
-    place_column $column $x R0
+foreach column $east_columns index [lsearch -all $east_columns *] {
+    place_column $column $x [expr {[lindex $column 0] eq "in" ? "R0" : "MY"}]
     set x [expr {$x + [column_width $column]}]
-    lappend gaps [list $x [expr {$x + $column_gap}]]
-    set x [expr {$x + $column_gap}]
+    set gap [gap_after $east_columns $index]
+    set gap [expr {$site_width * round($gap / $site_width)}]
+    lappend gaps [list $x [expr {$x + $gap}]]
+    set x [expr {$x + $gap}]
 }
 set east_end $x
 puts [format "bank field %.2f to %.2f um, front end %.2f um wide, lanes %.2f um west and %.2f um east" \

@@ -53,26 +53,31 @@ set aspect_ratio 2.0
 set core_margin 2.16
 
 # MACROS
-# Columns from the front end outwards, each a south and a north bank.
+# Columns from the front end outwards, each a south and a north bank with
+# its pins towards the front end (in) or away from it (out). The state banks
+# of a side face each other, and so do its parameter banks, with the
+# compliance banks under them.
 set west_columns {
-    {state 0 state 1}
-    {state 2 state 3}
-    {cmd 0 cmd 1}
-    {cmp 0 prm 0}
-    {cmp 1 prm 1}
+    {out {state 0 state 1}}
+    {in {state 2 state 3}}
+    {in {cmd 0 cmd 1}}
+    {out {cmp 0 prm 0}}
+    {in {cmp 1 prm 1}}
 }
 set east_columns {
-    {state 4 state 5}
-    {state 6 state 7}
-    {cmd 2 cmd 3}
-    {cmp 2 prm 2}
-    {cmp 3 prm 3}
+    {out {state 4 state 5}}
+    {in {state 6 state 7}}
+    {in {cmd 2 cmd 3}}
+    {out {cmp 2 prm 2}}
+    {in {cmp 3 prm 3}}
 }
-set front_end_width 60.0
+set front_end_width 70.0
 # A gap holds at least one M5 strap pitch (5.376 um) between the halos, so
 # that a strap of the grid falls in it. In narrower gaps the grid generator
 # added straps of its own between the banks, off the reserved-track pattern.
 set column_gap 7.5
+# Two banks' read registers and their group's read lanes
+set shared_gap 12.0
 # Share of a cut's free west-east tracks that the nets across it may take,
 # so that the cells' own wiring keeps the rest. On the placement of run
 # release-5 the worst cut took 81.3%, and global route left 1,865 overflows
@@ -191,13 +196,14 @@ proc report_clock_tree {label} {
 # them left most of the overflow of run release-3 on M6.
 set layer_adjustments {M2-M5 0.25}
 # Bound of hold repair on global-route parasitics, in buffers per hundred
-# cells. On the star band, where the clock leaf nets detoured around the
-# overflow, repair stood still at -4.2 ns TNS after about 3,300 iterations
-# and 77 minutes (run release-5). On the read lanes it took TNS from -4.1 ns
-# to the one scan input left at -3.0 ps with about 620 buffers, then went on
-# adding a buffer an iteration at that input past 1,400, which its iteration
-# bound did not stop (run lanes-1). The scan input takes a delay cell below.
-set route_hold_buffer_percent 0.8
+# cells; 0 leaves hold to the tree stage's repair. On the star band, where
+# the clock leaf nets detoured around the overflow, repair stood still at
+# -4.2 ns TNS after about 3,300 iterations and 77 minutes (run release-5).
+# On the read lanes it took TNS from -4.1 ns to one scan input left at
+# -3.0 ps with about 620 buffers, then went on adding a buffer an iteration
+# at that input, past 1,400 buffers, and neither an iteration bound of 500
+# nor a buffer bound of 0.8 per hundred cells stopped it (run lanes-1).
+set route_hold_buffer_percent 0
 # Delay cell for a hold endpoint that repair leaves.
 set hold_pin_cell HB1xp67_ASAP7_75t_R
 # Passes of the detailed router: its full schedule, which ends early once a
