@@ -152,16 +152,19 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - Read lanes beside the banks (L1), and banks in columns whose middle
        is open to logic and wiring; a cut budget of the field in the
        specification, held to half of the free tracks in CI.
-     - cut budget and global route of runs field-2 and lanes-1
+     - cut budget and global route of runs field-2, lanes-1 and lanes-2
+       (no overflow, two extra passes)
    * - P2
      - The parameter banks at both ends faced the die edge, the outer state
        columns faced away from the front end, and the placer packed the
        logic into the middle 70% of the width at a density of 0.62.
      - medium
-     - Every column's pins face the front end, the shortest columns stand
-       nearest it, the lanes take the ends, and the placement density is
-       0.50 from the measured padded utilization (42.6%).
-     - placed pictures and global route of runs field-2 and lanes-1
+     - The banks of a group face each other across the gap that holds their
+       read lanes, the shortest columns stand nearest the front end, the
+       lanes take the ends, and the placement density is 0.50 from the
+       measured padded utilization (42.6%).
+     - placed pictures and global route of runs field-2, lanes-1 and
+       lanes-2
    * - P3
      - The ``clk`` tree spread 80.8 ps at SS after the tree but 340.4 ps on
        global-route parasitics and 355.5 ps routed, with 499 ps of clock
@@ -170,15 +173,15 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - The tree is built against the resistance of the layers that its nets
        take and read on its own global routes before signal routing; the
        leaf nets no longer detour around an overflow.
-     - spread on global-route parasitics, run field-2 (78.5 ps at SS) and
-       run lanes-1
+     - spread on global-route parasitics: 78.5 ps at SS (run field-2),
+       61.4 ps at SS and 46.1 ps at FF (run lanes-2); routed figures open
    * - P4
      - One detailed-route pass left 91,472 violations, which became 2,270
        shorts in the GDS.
      - high
      - The router runs its full schedule on a global route without overflow,
        with the count after each pass in the run record.
-     - run lanes-1
+     - open: the schedule was started on run lanes-1
    * - P5
      - Func mode timed the scan lockup latches into the fabric stages at
        -410.9 ps, since the func SDC left the fabric clock's relation to the

@@ -106,3 +106,19 @@ that decided something has its own record beside this file.
      - 0 (no extra pass needed after the tree)
      - 61,285 after the first pass
      - not read
+   * - lanes-1
+     - read lanes, every bank facing the front end; global route, detailed route started
+     - -30.2 (global-route parasitics)
+     - -480.6
+     - -22.0 (FF, global-route parasitics, no hold repair at global route)
+     - 0 (nine extra passes)
+     - see the record
+     - not read
+   * - lanes-2
+     - read lanes, facing bank pairs; global route
+     - -24.4 (after the tree)
+     - not read
+     - +0.1 (FF, after the tree)
+     - 0 (two extra passes)
+     - not run
+     - not read

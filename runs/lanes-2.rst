@@ -1,0 +1,57 @@
+lanes-2: facing bank pairs, judged at global route
+==================================================
+
+On run lanes-1 global route needed nine extra passes, ``clk`` spread
+100.0 ps at SS on global-route parasitics, and 40 clock pins were over 60 ps
+of slew, 29 of them at the read registers of parameter banks 1 and 3. Tracing
+one of them in the tree stage's database showed why: the read registers of
+parameter bank 1 stood on both sides of the column of parameter bank 0
+(x = 59.7 to 84.4 um), since the side's parameter lanes gather the words of
+both banks, and their gated clock net ran from the gate at x = 63.6 um over
+that column to its buffers at x = 84 um. The estimated congestion map of
+lanes-1 was also hottest in the 60 um front end.
+
+This run turned the state pair and the parameter pair of each side to face
+each other across one 12 um gap, which takes both banks' read registers and
+the group's lanes, and widened the front end to 70 um. It ran with ``make``
+and 6 threads from lanes-1's synthesis and floorplan stages (same netlist,
+82,265 cells) through global route, in a separate checkout of commit ca7d7f6
+with those two changes, which commit 38e5752 holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lanes-1
+     - lanes-2
+   * - worst cut before placement
+     - 41.9%
+     - 41.2%
+   * - worst cut of the global placement
+     - 72.3% (x = 126.2 um)
+     - 62.2% (x = 100.8 um)
+   * - ``clk`` spread at SS and FF after the tree
+     - 50.6 ps, 40.8 ps
+     - 51.7 ps, 40.7 ps
+   * - the same on clock-only global routes
+     - 54.3 ps, 46.4 ps
+     - 57.8 ps, 45.3 ps
+   * - setup at SS, hold at SS and FF after the tree
+     - -0.4 ps, +12.9 ps, +1.7 ps
+     - -24.4 ps, +10.5 ps, +0.1 ps
+   * - global route: extra passes to no overflow, time
+     - 9, 6 min 42 s
+     - 2, 1 min 53 s
+   * - wire length after global route
+     - 1,514,973 um
+     - 1,499,656 um
+   * - ``clk`` spread at SS and FF on global-route parasitics
+     - 100.0 ps, 72.2 ps
+     - 61.4 ps, 46.1 ps
+   * - clock pins over 60 ps on global-route parasitics
+     - 40, worst 106.1 ps
+     - 32, worst 66.3 ps
+
+Of the 32 clock pins over 60 ps, 12 are in the pressure egress and 20 in the
+first words of lane 0's register file. The setup miss after the tree
+(-24.4 ps) was not read. The detailed route of this arrangement has not run.
