@@ -107,7 +107,7 @@ that decided something has its own record beside this file.
      - 61,285 after the first pass
      - not read
    * - lanes-1
-     - read lanes, every bank facing the front end; global route, detailed route started
+     - read lanes, every bank facing the front end; global route, detailed route stopped in its first pass
      - -30.2 (global-route parasitics)
      - -480.6
      - -22.0 (FF, global-route parasitics, no hold repair at global route)
@@ -115,10 +115,10 @@ that decided something has its own record beside this file.
      - see the record
      - not read
    * - lanes-2
-     - read lanes, facing bank pairs; global route
-     - -24.4 (after the tree)
-     - not read
-     - +0.1 (FF, after the tree)
+     - read lanes, facing bank pairs; global route, detailed route started
+     - -39.6 (global-route parasitics)
+     - -348.7
+     - -9.0 (FF, global-route parasitics, no hold repair at global route)
      - 0 (two extra passes)
-     - not run
+     - see the record
      - not read

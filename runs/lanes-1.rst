@@ -67,3 +67,15 @@ it. Both runs of the stage were stopped there, and hold repair on
 global-route parasitics is off again (``route_hold_buffer_percent`` 0). Setup
 repair left 220 endpoints of the lanes' and the store's paths unrepaired
 (RSZ-0062).
+
+With hold repair off, the stage ended at -30.2 ps of setup at SS (TNS
+-480.6 ps), hold -0.5 ps at SS and -22.0 ps at FF, and 156 scan inputs with a
+delay cell of their own. ``clk`` spread 100.6 ps at SS and 73.9 ps at FF on
+the final global routes.
+
+Detailed route
+--------------
+
+The router's full schedule started on 8 threads and was stopped halfway
+through its first pass (14,888 violations at 50%), once run lanes-2 had
+shown the better arrangement, so that lanes-2 could take the machine.

@@ -53,5 +53,17 @@ with those two changes, which commit 38e5752 holds.
      - 32, worst 66.3 ps
 
 Of the 32 clock pins over 60 ps, 12 are in the pressure egress and 20 in the
-first words of lane 0's register file. The setup miss after the tree
-(-24.4 ps) was not read. The detailed route of this arrangement has not run.
+first words of lane 0's register file. Without hold repair on global-route
+parasitics the stage ended at -39.6 ps of setup at SS (TNS -348.7 ps), hold
++1.2 ps at SS and -9.0 ps at FF, with 39 scan inputs given a delay cell of
+their own. The setup misses were not read.
+
+Detailed route
+--------------
+
+The router's full schedule was started on this stage's database on 8
+threads, by the stage script itself rather than by make: the global-route
+stage's key holds the hold-repair bound as it stood when make started (0.8),
+while the stage ran with 0, as commit 38e5752 has it, so make would have
+routed globally again.
+
