@@ -42,8 +42,8 @@ proc bank {kind index} {
 # west-east wiring on M2, M4 and M6. The banks of a group face each other
 # across one gap, which holds their read registers and the group's read
 # lanes, so that only the lanes' 32-bit words go on to the front end. The
-# lanes, whose ports are narrow, take the rest of the core towards the west
-# and east edges.
+# solver lanes, whose ports are narrow, take the rest of the core towards
+# the west and east edges.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_x1 [microns [$core xMax]]
