@@ -120,5 +120,5 @@ that decided something has its own record beside this file.
      - -348.7
      - -9.0 (FF, global-route parasitics, no hold repair at global route)
      - 0 (two extra passes)
-     - see the record
+     - 59,591 after the first pass
      - not read

@@ -67,3 +67,22 @@ stage's key holds the hold-repair bound as it stood when make started (0.8),
 while the stage ran with 0, as commit 38e5752 has it, so make would have
 routed globally again.
 
+
+.. list-table:: Detailed route, violations after each pass (router's count)
+   :header-rows: 1
+
+   * - pass
+     - violations
+     - time
+     - peak memory
+   * - 0
+     - 59,591
+     - 28 min
+     - 20.3 GB
+
+The first pass left, by type, 24,755 end-of-line keep-out markers (18,729 on
+M2), 11,878 rechecks, 10,106 shorts (5,204 on M2), 6,273 metal-spacing and
+5,158 end-of-line violations, and 1,421 cut-spacing ones on V3 to V6. The
+first pass of release-5 on the star floorplan left 91,472 in 38 minutes at
+41.2 GB on twelve threads. No marker file was written per pass, so where the
+violations lie was not read.
