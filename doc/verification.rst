@@ -509,6 +509,10 @@ given stage cannot show.
      - ``scripts/reset_xcheck.sh``
      - RTL and ``build/flow/1_synth.v``
      - no control output unknown after reset
+   * - ``fabric-netlist NETLIST=...``
+     - ``scripts/fabric_netlist.sh``
+     - ``build/views/hms_tile.v`` or another gate-level netlist
+     - fabric crossing of two cycles, bit-exact, in reset and out of it
    * - ``conformance DB=... STAGE=...``
      - ``scripts/conformance.tcl``
      - placed, CTS or routed database
@@ -591,6 +595,88 @@ is never asserted and the check fails as it should:
    FAIL reset_xcheck rtl: an output was unknown after reset, or the run did not finish
 
 A missing netlist gives ``FAIL reset_xcheck synth: ... is missing``.
+
+Fabric crossing on the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fabric-netlist`` runs ``fabric_check`` on a gate-level netlist in a
+zero-delay simulation under Icarus. The netlist is the final one in
+``build/views`` unless ``NETLIST`` names another, and nothing is built for
+it. ``make signoff`` runs it on the final netlist beside the other scripts.
+
+The bench, ``tb/fabric/hms_tile_fabric_tb.sv``, makes the three clocks as the
+top-level bench does, all running from time 0, and holds ``scan_en`` at 0.
+It runs in two phases:
+
+* Both resets are asserted from time 0 until 300 fabric cycles have been
+  checked. From the third edge of each reset, ``cmd_ready``, ``prs_valid``,
+  ``axi_awready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` must
+  be 0.
+* Both resets are released together on a ``clk`` falling edge in the low
+  phase of ``ctl_clk``. After 24 ``clk`` cycles the bench reads the ID
+  register, one read after another, until 1,000 more fabric cycles have been
+  checked. Every read must be OKAY with 0x484D53 in bits 31:8, and
+  ``cmd_ready`` must rise.
+
+The port checks show that each phase ran with the logic held or released.
+The cell models are made as for the four-state reset simulation, and flop
+and latch outputs also get 50 ps of delay. Without it, a flop deeper in a
+zero-delay clock tree would take its neighbour's new value at the same edge.
+
+The script fails on any of these:
+
+* a missing netlist, tool or cell model;
+* a build message other than the ``ifnone`` notice of the kit's set-reset
+  flop, which concerns a delay path and so has no effect at zero delay;
+* a vvp status other than 0, or a run longer than 30 minutes;
+* a mismatch, or a log line that neither the bench nor ``fabric_check``
+  writes;
+* fewer than 300 cycles checked in reset or 1,000 after it.
+
+Icarus 12 does not drive the delayed signals of the kit's timing checks and
+says so at build time. Every flop then stays unknown, and the check fails on
+those messages. Icarus 13 drives them.
+
+No final netlist had been written when the check was added. It passes on
+the synthesized netlist and on one written from the scan-replaced database
+(``2_scan``), which has the SDFH flops and OpenROAD's netlist format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cycles checked in reset
+     - out of reset
+     - ID reads
+     - build
+     - run
+   * - ``build/flow/1_synth.v``
+     - 300
+     - 1,004
+     - 44
+     - 15 s
+     - 31 s
+   * - written from ``2_scan.odb``
+     - 300
+     - 1,004
+     - 44
+     - 18 s
+     - 51 s
+
+``make fabric-netlist-bad`` (``tests/fabric_netlist_bad.sh``) judges two
+corrupt copies of the netlist. In the first, every connection of
+``fab_in[17]`` and ``fab_in[200]`` is exchanged. In the second, the second
+stage flop of bit 100 is replaced by an inverter from its ``D`` to its
+``QN``, so that bit crosses in one cycle. The check must fail on each copy,
+and over all its failures the bits of ``fab_out`` that differ must be exactly
+the corrupted ones. On the synthesized netlist, and the same on the
+``2_scan`` netlist:
+
+.. code-block:: text
+
+   seen to fail (swap): fab_out bits 17 200, FAIL fab_out differs from the input two cycles earlier in 607 cycles
+   seen to fail (bypass): fab_out bits 100, FAIL fab_out differs from the input two cycles earlier in 638 cycles
+   PASS fabric test: every bad netlist fails the check
 
 Conformance report
 ~~~~~~~~~~~~~~~~~~

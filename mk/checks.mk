@@ -1,12 +1,27 @@
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure. conformance and skew
 # take the database to judge, for example DB=build/flow/11_route_detail.odb.
-.PHONY: reset-xcheck conformance conformance-bad skew view-checks view-checks-bad
+.PHONY: reset-xcheck fabric-netlist fabric-netlist-bad conformance conformance-bad skew view-checks view-checks-bad
 
 SKEW_CORNERS := SS TT FF
 
 reset-xcheck: $(STAGES)/1_synth.v
 	bash scripts/reset_xcheck.sh rtl synth
+
+# FABRIC CROSSING
+# Two fabric cycles through a gate-level netlist, the final one unless
+# NETLIST is given (for example NETLIST=build/flow/1_synth.v). Nothing is
+# built here, so a missing netlist fails the check.
+NETLIST ?= $(VIEWS)/hms_tile.v
+FABRIC_WORK ?= $(BUILD)/fabric_netlist
+
+fabric-netlist:
+	bash scripts/fabric_netlist.sh $(NETLIST) $(FABRIC_WORK)
+
+# The check seen to fail on copies of the netlist with two input bits swapped
+# and with one bit's second stage bypassed.
+fabric-netlist-bad:
+	sh tests/fabric_netlist_bad.sh $(NETLIST) $(FABRIC_WORK)_bad
 
 conformance:
 	$(if $(DB),,$(error conformance needs DB=<placed, CTS or routed database>))

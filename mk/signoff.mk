@@ -13,10 +13,11 @@ signoff: $(STAGES)/final.gds views
 	status=0; \
 	sh scripts/scan_shift.sh $(STAGES)/final.odb $(BUILD)/scan_shift_final > $(SIGNOFF_LOGS)/scan_shift.log 2>&1 & shift_job=$$!; \
 	$(MAKE) reset-xcheck > $(SIGNOFF_LOGS)/reset_xcheck.log 2>&1 & xcheck_job=$$!; \
+	$(MAKE) fabric-netlist > $(SIGNOFF_LOGS)/fabric_netlist.log 2>&1 & fabric_job=$$!; \
 	$(MAKE) conformance DB=$(STAGES)/final.odb > $(SIGNOFF_LOGS)/conformance.log 2>&1 & conformance_job=$$!; \
 	$(MAKE) skew DB=$(STAGES)/final.odb > $(SIGNOFF_LOGS)/skew.log 2>&1 & skew_job=$$!; \
 	signoff run signoff/hms_tile.toml -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
-	for job in shift:$$shift_job xcheck:$$xcheck_job conformance:$$conformance_job skew:$$skew_job; do \
+	for job in shift:$$shift_job xcheck:$$xcheck_job fabric:$$fabric_job conformance:$$conformance_job skew:$$skew_job; do \
 	    wait $${job#*:} || { echo "FAIL $${job%%:*}"; status=1; }; \
 	done; \
 	tail -n 5 $(SIGNOFF_LOGS)/*.log; \
