@@ -38,10 +38,11 @@ ci-flow: $(STAGES)/7_stitch.odb check cuts
 # scripts name. Comment and blank lines of Tcl files do not count. The key
 # file is rewritten only when its content changes. Keys are also made under
 # make -n and -q, so that these show the stages that would run.
-# Global placement and detailed routing give other results on another thread
-# count, so THREADS is part of their keys. The other stages do not depend on
-# it, and OpenROAD writes it at the head of each log.
-THREADED_STAGES := 7_place_global 11_route_detail
+# Global placement and detailed routing, the ECO's included, give other
+# results on another thread count, so THREADS is part of their keys. The
+# other stages do not depend on it, and OpenROAD writes it at the head of
+# each log.
+THREADED_STAGES := 7_place_global 11_route_detail 12_eco
 
 $(STAGES)/%.key: FORCE
 	+@mkdir -p $(STAGES)

@@ -214,6 +214,16 @@ set droute_passes 64
 # minutes on the full tile.
 set congestion_passes 10
 
+# ECO
+# Repair on the routed tile's extracted parasitics. Hold repair has its own
+# margin against the router's changes, and a bound in buffers per hundred
+# cells.
+set eco_hold_margin_ps 5
+set eco_hold_buffer_percent 2
+# Clock pin slew above which the pin's driver is resized, below the
+# specification's 60 ps for the extraction's differences.
+set eco_clock_slew_ps 56
+
 # FABRIC
 # Each fabric bit keeps one M6 track across the tile, south to north in bit
 # order and spread over the height of the bank field. The pins and both

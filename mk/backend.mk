@@ -14,10 +14,11 @@ STREAM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach macro,$(KIT_MACROS),$(KIT)/lef/$(macro).lef)
 STREAM_GDS := $(foreach flavour,$(KIT_FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-.PHONY: cts route final views
+.PHONY: cts route eco final views
 
 cts: $(STAGES)/9_cts.odb
 route: $(STAGES)/11_route_detail.odb
+eco: $(STAGES)/12_eco.odb
 final: $(STAGES)/final.gds
 views: $(VIEWS)/hms_tile.gds $(VIEWS)/hms_tile.lef $(VIEWS)/hms_tile.v $(VIEWS)/hms_tile.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef $(VIEWS)/hms_tile_$(corner).lib)
@@ -38,8 +39,15 @@ $(STAGES)/11_route_detail.odb: $(STAGES)/11_route_detail.key $(STAGES)/10_route_
 	$(OPENROAD) flow/route_detail.tcl > $(STAGES)/11_route_detail.log 2>&1 || (tail -20 $(STAGES)/11_route_detail.log; exit 1)
 	$(KEEP_KEY)
 
-$(STAGES)/final.key: flow/finish.tcl $(STAGES)/11_route_detail.key
-$(STAGES)/final.odb: $(STAGES)/final.key $(STAGES)/11_route_detail.odb
+$(STAGES)/12_eco.key: flow/eco.tcl flow/extract.tcl flow/hold_pins.tcl $(RULES) $(CORNERS_TCL) $(SDC) $(STAGES)/11_route_detail.key
+$(STAGES)/12_eco.odb: $(STAGES)/12_eco.key $(STAGES)/11_route_detail.odb
+	EXTRACT_STAGE=11_route_detail EXTRACT_SPEF=$(STAGES)/12_eco_before.spef $(OPENROAD) flow/extract.tcl \
+		> $(STAGES)/12_eco_extract.log 2>&1 || (tail -20 $(STAGES)/12_eco_extract.log; exit 1)
+	$(OPENROAD) flow/eco.tcl > $(STAGES)/12_eco.log 2>&1 || (tail -20 $(STAGES)/12_eco.log; exit 1)
+	$(KEEP_KEY)
+
+$(STAGES)/final.key: flow/finish.tcl $(STAGES)/12_eco.key
+$(STAGES)/final.odb: $(STAGES)/final.key $(STAGES)/12_eco.odb
 	$(OPENROAD) flow/finish.tcl > $(STAGES)/final.log 2>&1 || (tail -20 $(STAGES)/final.log; exit 1)
 	$(KEEP_KEY)
 
