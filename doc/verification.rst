@@ -522,9 +522,10 @@ given stage cannot show.
      - CTS or routed database
      - core skew at SS, TT and FF
    * - ``view-checks``
-     - ``scripts/view_abstract.py``, ``scripts/view_netlist.py``
+     - ``scripts/view_abstract.py``, ``scripts/view_netlist.py``,
+       ``scripts/view_liberty_check.tcl``
      - ``build/views``, final database, DEF and GDS
-     - abstract and netlist against the layout
+     - abstract and netlist against the layout, Liberty against flat timing
 
 We left out what the command already judges: signal wires above M7
 (``routing``), legal placement and taps (``placement``), clock slew and the
@@ -813,7 +814,9 @@ Hand-off views
 
 ``make view-checks`` judges the views in ``build/views`` against the layout
 that they were written from and writes its reports to ``build/view_checks``.
-It builds nothing, so a missing view or checkpoint fails it.
+It builds nothing, so a missing view or checkpoint fails it. It runs ``make
+view-checks-layout`` (abstract and netlist) and ``make liberty-check``, and
+fails when either fails.
 
 * Abstract (``scripts/view_abstract.py``): the LEF's size equals the die of
   ``final.def``, and the GDS outline layer holds exactly the die. Every pin of
@@ -830,6 +833,22 @@ It builds nothing, so a missing view or checkpoint fails it.
   that have no signal pin as in the one that sign-off writes, is compared
   with ``hms_tile.v`` by module, ports, instances, masters, pin connections,
   assigns and wires.
+* Liberty (``scripts/view_liberty_check.tcl``): each corner in a session of
+  its own reads ``final.odb`` with that corner's Liberty and SPEF from
+  ``build/views`` and the functional SDC without port drivers, as the view
+  was written, and compares every value of ``hms_tile_<corner>.lib`` with
+  flat timing. A setup value is the late data delay from the port less the
+  capture clock's early latency plus the setup time, taken over the port's
+  endpoints, and a hold value the late latency less the early data delay
+  plus the hold time. A clock-to-output delay counts from the launching edge
+  at the clock port, with the view's table read at the SDC's output load. The
+  clock tree arcs are the earliest and latest arrival over the clock's
+  register and macro pins. A delay or output transition has one value in the
+  view for both the late and the early analysis, so it is compared with both.
+  Every difference beyond 3 ps fails, and so do a port or an arc found on one
+  side only and a missing view, SPEF or database. VDD and VSS stand in the
+  view as inputs, since ``write_timing_model`` writes no supply pins, and must
+  carry no arc.
 
 Each reader is strict, and a line that it does not understand fails the
 check. On release-5's views the pins, the outline and the netlist pass, and
@@ -853,6 +872,66 @@ patch at x = 152.604 to 152.638 um, y = 0.512 um). An abstract written from
 the same database with ``-bloat_factor 0`` passes every item, with 14.8% of M6
 and 4.8% of M7 under obstructions, but is 189 MB against 4.7 MB.
 
+``flow/views.tcl`` therefore keeps the obstructions of ``write_abstract_lef``
+on every other layer and writes those of M6 and M7 from the tile's own shapes
+there: signal wires, vias and router patches, supply via stacks and pins.
+Shapes on one track are joined across a gap shorter than two end-to-end
+spacings and a wire of minimum area (148 nm on both layers), which cannot
+take another wire. The result is cut back to the layer's minimum spacing
+from the wire width of every reserved track, except for the tile's own
+shapes, and the pins are left to the PIN statements. The reserved tracks are
+read from the database's routing grid, as the gaps that the rules left in
+it.
+
+No routed database of the present design exists yet. On views of its CTS
+database (commit 087b2ec's flow, with SPEF from placement estimates, since
+extraction finds no signal wire there), the abstract and the netlist pass.
+M6 and M7 each carry 1,652 obstructions, the landings of the supply via
+stacks, and no reserved track length is blocked. The LEF is 8.1 MB, most of
+it the threshold-implant obstructions of ``write_abstract_lef`` (188,000
+rectangles). The code for signal wires and patches has not yet run on a
+routed tile, so its size there is not known.
+
+The Liberty views fail at every corner. Every arc of flat timing is in the
+view and every view arc in flat timing, but 5,234 of the 5,340 values at SS,
+all of them at TT and 4,601 at FF lie more than 3 ps from flat timing (view
+less flat, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - values
+     - SS
+     - TT
+     - FF
+   * - setup (472 arcs) and hold (460 arcs)
+     - -41.9 to -19.1
+     - -29.6 to -15.0
+     - -22.7 to -12.0
+   * - clock to output (435 outputs), late
+     - -30.9 to -0.6
+     - -23.4 to -3.2
+     - -19.2 to -3.8
+   * - clock to output, early
+     - +50.8 to +84.9
+     - +36.9 to +61.2
+     - +28.3 to +47.8
+   * - output transition
+     - -86.9 to -4.4
+     - -70.8 to -3.5
+     - -63.5 to -2.6
+
+``write_timing_model`` leaves out the SDC's derates. A small test design gave
+the same view with and without ``set_timing_derate``, and with the derates
+removed from the flat side every setup, hold and clock tree value of the
+tile at SS agrees to 0.01 ps. Without derates the late clock-to-output delay still lies
+0.7 to 27.9 ps above flat timing, and the view is the same file when written
+with ``set_load 0`` on the outputs, so that part is not explained yet. The
+transitions lack the port net, where the worst case is ``prs_data[78]``. A
+chip timed on these views would find the setup and hold of the tile's inputs
+12 to 42 ps easier than they are, and its outputs 28 to 85 ps later in the
+hold analysis than they can be, so the views are not fit for hand-off yet.
+
 ``make view-checks-bad`` (``tests/view_checks_bad.sh``) runs the checks on
 copies of the views with one fault each, and each was seen to fail on
 release-5's views:
@@ -868,4 +947,11 @@ release-5's views:
    PASS view test: every bad view fails its check
 
 The moved pin also fails against the GDS, on its shape and its label. The
-Liberty views have not been compared with flat timing of the routed tile.
+case ``setup_value`` sets the SS view's setup value of ``axi_araddr[0]`` to
+1000 ps and runs the Liberty check at SS alone. Since the views fail anyway,
+the case passes only when that arc is the worst difference. On the views of
+the CTS database it gave:
+
+.. code-block:: text
+
+   seen to fail (setup_value): FAIL 5234 of 5340 view values differ from flat timing by more than 3.0 ps, worst 1176.204 ps at axi_araddr[0]/ctl_clk/setup_rising/rise_constraint

@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure. conformance and skew
 # take the database to judge, for example DB=build/flow/11_route_detail.odb.
-.PHONY: reset-xcheck fabric-netlist fabric-netlist-bad conformance conformance-bad skew view-checks view-checks-bad
+.PHONY: reset-xcheck fabric-netlist fabric-netlist-bad conformance conformance-bad skew view-checks view-checks-layout liberty-check view-checks-bad
 
 SKEW_CORNERS := SS TT FF
 
@@ -42,11 +42,19 @@ skew:
 	exit $$status
 
 # VIEW CHECKS
-# The hand-off views against the final database, DEF and GDS. Nothing is
-# built here: a missing view or checkpoint fails the check.
+# The hand-off views against the final database, DEF and GDS, and the
+# Liberty views against its flat timing. Nothing is built here: a missing
+# view or checkpoint fails the check.
 VIEW_CHECKS := $(BUILD)/view_checks
 
 view-checks:
+	status=0; \
+	$(MAKE) --no-print-directory view-checks-layout || status=1; \
+	$(MAKE) --no-print-directory liberty-check || status=1; \
+	exit $$status
+
+# Abstract and netlist
+view-checks-layout:
 	mkdir -p $(VIEW_CHECKS)
 	status=0; \
 	python3 scripts/view_abstract.py --lef $(VIEWS)/hms_tile.lef --def $(STAGES)/final.def --gds $(VIEWS)/hms_tile.gds \
@@ -55,6 +63,18 @@ view-checks:
 	DB=$(STAGES)/final.odb NETLIST=$(VIEW_CHECKS)/final_db.v $(OPENROAD) scripts/write_netlist.tcl > $(VIEW_CHECKS)/write_netlist.log 2>&1 \
 	    && python3 scripts/view_netlist.py --view $(VIEWS)/hms_tile.v --database $(VIEW_CHECKS)/final_db.v \
 	    --report $(VIEW_CHECKS)/netlist.rpt || { echo "FAIL netlist view"; status=1; }; \
+	exit $$status
+
+# Each corner's Liberty view against flat timing of the final database with
+# that corner's parasitics, in a session of its own.
+liberty-check:
+	mkdir -p $(VIEW_CHECKS)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner DB=$(STAGES)/final.odb LIBERTY=$(VIEWS)/hms_tile_$$corner.lib SPEF=$(VIEWS)/hms_tile_$$corner.spef \
+	        REPORT=$(VIEW_CHECKS)/liberty_$$corner.rpt $(OPENROAD) scripts/view_liberty_check.tcl > $(VIEW_CHECKS)/liberty_$$corner.log 2>&1 \
+	        || { echo "FAIL liberty view $$corner"; status=1; }; \
+	done; \
 	exit $$status
 
 # Each view check seen to fail once, on copies of the views with one fault.

@@ -16,8 +16,9 @@ signoff: $(STAGES)/final.gds views
 	$(MAKE) fabric-netlist > $(SIGNOFF_LOGS)/fabric_netlist.log 2>&1 & fabric_job=$$!; \
 	$(MAKE) conformance DB=$(STAGES)/final.odb > $(SIGNOFF_LOGS)/conformance.log 2>&1 & conformance_job=$$!; \
 	$(MAKE) skew DB=$(STAGES)/final.odb > $(SIGNOFF_LOGS)/skew.log 2>&1 & skew_job=$$!; \
+	$(MAKE) view-checks > $(SIGNOFF_LOGS)/view_checks.log 2>&1 & views_job=$$!; \
 	signoff run signoff/hms_tile.toml -D build=$(BUILD) --out $(BUILD)/signoff $(SIGNOFF_FLAGS) || status=1; \
-	for job in shift:$$shift_job xcheck:$$xcheck_job fabric:$$fabric_job conformance:$$conformance_job skew:$$skew_job; do \
+	for job in shift:$$shift_job xcheck:$$xcheck_job fabric:$$fabric_job conformance:$$conformance_job skew:$$skew_job views:$$views_job; do \
 	    wait $${job#*:} || { echo "FAIL $${job%%:*}"; status=1; }; \
 	done; \
 	tail -n 5 $(SIGNOFF_LOGS)/*.log; \
