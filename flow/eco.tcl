@@ -32,7 +32,7 @@ foreach corner {SS FF} {
 proc report_eco {label} {
     foreach corner {SS FF} {
         foreach side {max min} {
-            set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
+            set paths [find_timing_paths -path_delay $side -corner $corner -sort_by_slack]
             set slack [expr {[llength $paths] ? [format "%.1f" [expr {[[lindex $paths 0] slack] * 1e12}]] : "none"}]
             puts "$label: $corner [expr {$side eq {max} ? {setup} : {hold}}] worst $slack ps"
         }
@@ -68,11 +68,25 @@ set before_cells {}
 foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
+
+# Global route follows the changes from here on.
 global_route -start_incremental
+
+# REPAIR
+# Slew and load first, then setup, then hold with the kit's hold cells.
+repair_design -verbose
+repair_timing -setup -max_iterations 300 -verbose
+source flow/hold_pins.tcl
+delay_scan_inputs eco_hold_pin
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent -verbose
+set_dont_use [get_lib_cells HB*]
+delay_scan_inputs eco_hold_pin_left
 
 # CLOCK PIN SLEW
 # repair_design leaves clock nets alone. The driver of each clock pin over
-# the bound takes the next drive of its kind, once per net.
+# the bound takes the next drive of its kind, once per net. A cell resized
+# outside repair stops any later repair at EST-0104, so this comes last.
 set clock_drives {
     BUF {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     ICG {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
@@ -97,7 +111,7 @@ foreach pin [sta::all_registers -clock_pins] {
         set index [lsearch -exact $drives $master]
         if {$index >= 0 && $index < [llength $drives] - 1} {
             set bigger [lindex $drives [expr {$index + 1}]]
-            $driver swapMaster [[ord::get_db] findMaster $bigger]
+            replace_cell [sta::find_instance [$driver getName]] $bigger
             dict set resized_drivers [$driver getName] "$master $bigger"
         }
     }
@@ -106,17 +120,6 @@ dict for {name change} $resized_drivers {
     puts "clock driver $name: [join $change { to }]"
 }
 puts "clock drivers resized: [dict size $resized_drivers]"
-
-# REPAIR
-# Slew and load first, then setup, then hold with the kit's hold cells.
-repair_design -verbose
-repair_timing -setup -max_iterations 300 -verbose
-source flow/hold_pins.tcl
-delay_scan_inputs eco_hold_pin
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent -verbose
-set_dont_use [get_lib_cells HB*]
-delay_scan_inputs eco_hold_pin_left
 
 # LEGALIZATION
 # The cells that repair left alone are locked, so that only new and resized
