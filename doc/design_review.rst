@@ -173,15 +173,19 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - The tree is built against the resistance of the layers that its nets
        take and read on its own global routes before signal routing; the
        leaf nets no longer detour around an overflow.
-     - spread on global-route parasitics: 78.5 ps at SS (run field-2),
-       61.4 ps at SS and 46.1 ps at FF (run lanes-2); routed figures open
+     - core skew script on the routed tile of run lanes-3: 79.5 ps at SS,
+       58.4 ps at TT and 47.8 ps at FF; clock pin slew and the trunk item
+       routed open
    * - P4
      - One detailed-route pass left 91,472 violations, which became 2,270
        shorts in the GDS.
      - high
      - The router runs its full schedule on a global route without overflow,
        with the count after each pass in the run record.
-     - open: the schedule was started on run lanes-1
+     - run lanes-3: the full schedule ended after ten passes with no
+       violation (59,591 after the first); sign-off ``lvs``, ``drc`` and
+       ``routing`` found no short, no marker beyond the stock classes and
+       no routing rule item
    * - P5
      - Func mode timed the scan lockup latches into the fabric stages at
        -410.9 ps, since the func SDC left the fabric clock's relation to the
@@ -192,7 +196,9 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        resets; shift mode times both.
      - ``signoff run --only slack,constrained,exceptions,sdc`` on
        release-5's database: the bounded paths meet their bound, worst
-       +0.728 ns at ``scan_out[1]``
+       +0.728 ns at ``scan_out[1]``; full sign-off of run lanes-3, where
+       ``constrained``, ``exceptions`` and ``sdc`` pass and no lockup path
+       misses (hold repair on the routed tile is still open)
    * - P6
      - The host port's crossing entries matched nothing, since ``clk`` and
        ``ctl_clk`` are declared related, and two constant AXI response bits

@@ -122,3 +122,11 @@ that decided something has its own record beside this file.
      - 0 (two extra passes)
      - 59,591 after the first pass
      - not read
+   * - lanes-3
+     - the lanes-2 design from a clean build; detailed route to the end of the schedule, sign-off
+     - -75.9 (routed, extracted)
+     - -665.0
+     - -15.0 (FF, routed)
+     - 0 (two extra passes)
+     - 0 after ten passes
+     - not read
