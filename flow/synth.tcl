@@ -40,10 +40,12 @@ dfflibmap -liberty $seq_lib {*}$dff_args
 opt_clean
 
 # LOGIC
-# Own script, without the retiming steps of the default delay script.
+# Own script, without the retiming steps of the default delay script. dc2
+# keeps the logic levels (-l): its rewriting otherwise turned the FMA's
+# prefix adder into a chain of 26 gates, 1,082 ps at SS once routed.
 set abc_script $stage_dir/abc.script
 set script [open $abc_script w]
-puts $script "strash; &get -n; &fraig -x; &put; scorr; dc2; strash; &get -n; &dch -f; &nf -D $abc_delay_ps; &put; buffer -p; upsize -D $abc_delay_ps; dnsize -D $abc_delay_ps; stime -p"
+puts $script "strash; &get -n; &fraig -x; &put; scorr; dc2 -l; strash; &get -n; &dch -f; &nf -D $abc_delay_ps; &put; buffer -p; upsize -D $abc_delay_ps; dnsize -D $abc_delay_ps; stime -p"
 close $script
 set constraints $stage_dir/abc.constr
 set constr [open $constraints w]
