@@ -772,6 +772,11 @@ the conductance unit its 32-word stage A multiplexer (10,788 to 10,116). The
 16 lanes add 1,904 cells, the compliance unit's caliper pressures 38 and the
 store's write sequence 85.
 
+ABC's area rewriting (``dc2``) had turned the FMA's prefix adder into a
+carry chain of 26 gates, the worst setup path of the routed tile. With
+``dc2 -l``, which keeps the logic levels, the lanes map to 763 to 814 ps in
+ABC against 954 to 1,019 ps, and synthesis gives 82,669 cells.
+
 Floorplan
 ---------
 
