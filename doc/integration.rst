@@ -11,10 +11,14 @@ stages on the fabric clock.
 
 The tile is not signed off. The present floorplan is that of commit 38e5752
 and later, with the bank columns in facing pairs and the read lanes beside
-the banks. Its figures come from run lanes-2, which reached global route and
-the first pass of detailed route. Routed and sign-off figures are still those
-of run release-5 on the earlier star floorplan, and each is marked as such.
-Where neither run gives a figure we say that it is not yet measured.
+the banks. The figures below come from run lanes-2, which reached global
+route, and from run release-5 on the earlier star floorplan, each marked as
+such. Run lanes-3 has since routed and signed off the present floorplan, and
+its figures, which the README's targets table carries, replace them where
+they differ: ``clk`` skew 79.5 ps at SS, 58.4 ps at TT and 47.8 ps at FF
+routed, IR drop 1.94% on VDD and 2.12% on VSS, 41.3 mW on the workload, and
+eight scan chains of 2,522 flops. Where no run gives a figure we say that it
+is not yet measured.
 
 Pin map
 -------
