@@ -287,8 +287,15 @@ The figures are in ``runs/signoff.csv``.
 What was not done
 -----------------
 
+The 7.476 ns slew was traced after the run: one TIEHIx1 cell
+(``_073597_``) drives the constant net
+``gen_side[0].gen_cmd[0].u_cmd_lane.select_valid`` to 272 loads, 256 of
+them the write-mask pins of the command banks and 16 AND2 gates spread
+over the die, 1.38 pF in all. The tie cells' fan-out was never split after
+placement; that repair, and why synthesis kept the AND gates on a constant,
+are open.
+
 The ECO stage, which is meant to repair the setup, hold, slew and clock
-slew misses above, is off until it can route its changed nets. The 7.476 ns
-slew, the 7 differing registers and the trunk wire below M5 were not
-traced. Synthesis with ``dc2 -l``, which shortens the FMA adder's carry,
+slew misses above, is off until it can route its changed nets. The 7
+differing registers and the trunk wire below M5 were not traced. Synthesis with ``dc2 -l``, which shortens the FMA adder's carry,
 was measured at synthesis only and was not part of this run.
