@@ -6,6 +6,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
+source flow/hold_pins.tcl
 
 # CLOCK WIRE RC
 # The tree is built against the trunk layers, which have about a third of the
@@ -273,6 +274,7 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 # The chains join fab_clk to the core clocks only while they shift.
 set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
+time_scan_input_hold
 estimate_clock_parasitics
 
 # TIMING REPAIR
@@ -280,14 +282,14 @@ estimate_clock_parasitics
 # iterations: on the first placement, whose misses lay in the RTL, an
 # unbounded pass took the worst slack from -313 to -244 ps within 100
 # iterations and then gained about 5 ns of TNS for every 100 more. The hold
-# margin covers the few picoseconds that extracted and flat timing read worse.
+# margin (settings.tcl) covers what routing and extraction take away.
 # Nearly every scan input needs delay after its neighbour's output, and with
 # buffers alone and a 10 ps margin the first tree on the stitched design took
 # 13,236 of them, 11,579 on scan inputs. The kit's hold cells, barred for
 # other use, give three to four times a small buffer's delay.
 repair_timing -setup -max_iterations 300 -verbose
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $tree_hold_margin_ps -verbose
 set_dont_use [get_lib_cells HB*]
 detailed_placement
 optimize_mirroring
@@ -308,5 +310,20 @@ set_nets_to_route [net_names [concat $trunks $leaves]]
 global_route
 estimate_parasitics -global_routing
 report_clock_tree "clock routes"
+
+# CLOCK PIN SLEW
+# On the clock routes of run lanes-3, 35 register clock pins lay over the
+# specification's 60 ps (76.6 ps worst, in the lane register files' word
+# clocks), and 4 were still over it at sign-off. The drivers of pins over
+# the bound (settings.tcl) take the next drive, and the clock nets are
+# routed again to read the tree once more.
+if {[resize_clock_drivers $tree_clock_slew_ps]} {
+    detailed_placement
+    check_placement -verbose
+    set_nets_to_route [net_names [concat $trunks $leaves]]
+    global_route
+    estimate_parasitics -global_routing
+    report_clock_tree "clock drivers resized"
+}
 
 write_db $stage_dir/9_cts.odb

@@ -23,3 +23,55 @@ proc delay_scan_inputs {prefix} {
     }
     puts "$prefix: [llength $names] scan inputs given a delay cell"
 }
+
+# SCAN INPUT PORTS
+# Func mode leaves the held scan inputs without a hold check, and shift mode
+# times them from the tester's edge at the core clock's mean arrival. The
+# flow's sessions, which leave scan_en free, take shift mode's hold budget
+# on them, so that hold repair meets it: scan_in[5] into the control reset
+# synchronizer's scan input missed it by 44.2 ps at SS (run lanes-3).
+proc time_scan_input_hold {} {
+    reset_path -hold -from [get_ports scan_in*]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+}
+
+# CLOCK PIN SLEW
+# Repair leaves clock nets alone. The driver of each register or macro clock
+# pin whose slew exceeds the bound takes the next drive of its kind, once.
+# Returns the number of drivers resized.
+proc resize_clock_drivers {bound_ps} {
+    set clock_drives {
+        BUF {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+        ICG {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+    }
+    set resized {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $bound_ps} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            set kind [string range $master 0 2]
+            if {[dict exists $resized [$driver getName]] || ![dict exists $clock_drives $kind]} {
+                continue
+            }
+            set drives [dict get $clock_drives $kind]
+            set index [lsearch -exact $drives $master]
+            if {$index >= 0 && $index < [llength $drives] - 1} {
+                set bigger [lindex $drives [expr {$index + 1}]]
+                replace_cell [sta::find_instance [$driver getName]] $bigger
+                dict set resized [$driver getName] "$master $bigger"
+            }
+        }
+    }
+    dict for {name change} $resized {
+        puts "clock driver $name: [join $change { to }]"
+    }
+    puts "clock drivers resized above $bound_ps ps: [dict size $resized]"
+    return [dict size $resized]
+}

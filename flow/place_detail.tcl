@@ -16,6 +16,25 @@ set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
 
 # ELECTRICAL REPAIR
 # Slew, capacitance, fanout and long wires, on placement estimates.
+# TIE FAN-OUT
+# Synthesis shares each tie cell among many loads, and one TIEHIx1 drove a constant net to 272 loads, the command banks'
+# write masks among them, with 7.476 ns of slew at SS (run lanes-3). Each
+# load now gets a tie cell of its own beside it, before repair.
+set tie_ports {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set tie_ports $master/[[$iterm getMTerm] getName] 1
+            }
+        }
+    }
+}
+foreach port [dict keys $tie_ports] {
+    repair_tie_fanout -separation 0.5 $port
+}
+
 estimate_parasitics -placement
 repair_design
 

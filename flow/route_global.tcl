@@ -9,6 +9,8 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 # The chains join fab_clk to the core clocks only while they shift.
 set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
+source flow/hold_pins.tcl
+time_scan_input_hold
 
 # LAYERS
 # Signals on M2 to M7 (pin access reaches M1), the clock trunks on M5 to M7.
@@ -69,9 +71,10 @@ global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_d
     -congestion_iterations $congestion_passes
 estimate_parasitics -global_routing
 
-# Setup repair is bounded, and hold repair, when it runs, has the kit's hold
-# cells, as after the tree, and a bound of its own (see settings.tcl).
-repair_timing -setup -max_iterations 300 -verbose
+# Setup repair is bounded and has a margin, and hold repair, when it runs,
+# has the kit's hold cells, as after the tree, and a bound of its own (see
+# settings.tcl).
+repair_timing -setup -setup_margin $route_setup_margin_ps -max_iterations 300 -verbose
 if {$route_hold_buffer_percent > 0} {
     unset_dont_use [get_lib_cells HB*]
     repair_timing -hold -hold_margin 5 -max_buffer_percent $route_hold_buffer_percent -verbose
@@ -79,27 +82,9 @@ if {$route_hold_buffer_percent > 0} {
 }
 
 # HOLD PINS THAT REPAIR LEAVES
-# Hold repair inserts nothing where the driver also feeds a path without
-# setup margin (RSZ-0064; three scan inputs in run release-2). Each such scan
-# input gets a delay cell of its own on a new net, so that the driver's other
-# loads keep their timing. A scan input's path is the chain's short hop, so
-# the cell costs no setup; other endpoints are left to the report.
-set hold_pins {}
-foreach end [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0 -sort_by_slack] {
-    set pin [get_property $end endpoint]
-    set name [get_full_name $pin]
-    if {[get_property $pin is_port] || ![string match */SI $name] || $name in $hold_pins} {
-        continue
-    }
-    lappend hold_pins $name
-}
-set hold_index 0
-foreach name $hold_pins {
-    insert_buffer -buffer_cell $hold_pin_cell -load_pins [get_pins $name] \
-        -buffer_name hold_pin_$hold_index -net_name hold_pin_net_$hold_index
-    incr hold_index
-}
-puts "hold pins given a delay cell: [llength $hold_pins] ([join $hold_pins {, }])"
+# Scan inputs that still miss hold get a delay cell each (hold_pins.tcl);
+# other endpoints are left to the report and the ECO stage.
+delay_scan_inputs hold_pin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/10_congestion_timing.rpt \

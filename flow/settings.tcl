@@ -105,6 +105,14 @@ set clock_leaf_rc_layers {M2 M3}
 # routing around the tree.
 set clock_trim_window_ps 50.0
 set clock_trim_rounds 3
+# Hold margin of the tree stage's repair. At 5 ps, the routed tile missed
+# hold by up to 15.0 ps at FF on its own extraction, 102 fab_in inputs and
+# 79 register-file scan inputs among 256 endpoints (run lanes-3).
+set tree_hold_margin_ps 15
+# Clock pin slew on the clock routes above which the pin's driver takes the
+# next drive, below the specification's 60 ps for what the signal routing
+# around the tree adds.
+set tree_clock_slew_ps 50
 
 # Trunk and leaf nets of the clock network, traced from the clock ports
 # through buffers, inverters and clock gates. A leaf net drives only register
@@ -204,6 +212,10 @@ set layer_adjustments {M2-M5 0.25}
 # at that input, past 1,400 buffers, and neither an iteration bound of 500
 # nor a buffer bound of 0.8 per hundred cells stopped it (run lanes-1).
 set route_hold_buffer_percent 0
+# Setup margin of repair on global-route parasitics: the routed tile read
+# 36 ps worse at SS on its own extraction than on global routes (run
+# lanes-3).
+set route_setup_margin_ps 15
 # Delay cell for a hold endpoint that repair leaves.
 set hold_pin_cell HB1xp67_ASAP7_75t_R
 # Passes of the detailed router: its full schedule, which ends early once a

@@ -24,12 +24,12 @@ views: $(VIEWS)/hms_tile.gds $(VIEWS)/hms_tile.lef $(VIEWS)/hms_tile.v $(VIEWS)/
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef $(VIEWS)/hms_tile_$(corner).lib)
 
 # STAGES
-$(STAGES)/9_cts.key: flow/cts.tcl $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/8_place_detail.key
+$(STAGES)/9_cts.key: flow/cts.tcl flow/hold_pins.tcl $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/8_place_detail.key
 $(STAGES)/9_cts.odb: $(STAGES)/9_cts.key $(STAGES)/8_place_detail.odb
 	$(OPENROAD) flow/cts.tcl > $(STAGES)/9_cts.log 2>&1 || (tail -20 $(STAGES)/9_cts.log; exit 1)
 	$(KEEP_KEY)
 
-$(STAGES)/10_route_global.key: flow/route_global.tcl $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/9_cts.key
+$(STAGES)/10_route_global.key: flow/route_global.tcl flow/hold_pins.tcl $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/9_cts.key
 $(STAGES)/10_route_global.odb: $(STAGES)/10_route_global.key $(STAGES)/9_cts.odb
 	$(OPENROAD) flow/route_global.tcl > $(STAGES)/10_route_global.log 2>&1 || (tail -20 $(STAGES)/10_route_global.log; exit 1)
 	$(KEEP_KEY)
