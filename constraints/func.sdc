@@ -38,10 +38,11 @@ if {[llength [get_cells -quiet scan_in*_buffer]] > 0} {
 
     # While scan_en is low, scan_in is held and scan_out is not read. Func
     # mode bounds them like the resets, and shift mode times them to their
-    # budgets.
+    # budgets. The scan inputs keep shift mode's hold budget here too, so
+    # that the flow's hold repair meets it: without one, scan_in[5] missed
+    # shift-mode hold by 44.2 ps at SS (run lanes-3).
+    set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_in*]
     set_max_delay -ignore_clock_latency 1000 -from [get_ports scan_in*]
-    # No hold check on the held scan inputs
-    set_false_path -hold -from [get_ports scan_in*]
     set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out*]
     # No hold check on the unused scan outputs
     set_false_path -hold -to [get_ports scan_out*]

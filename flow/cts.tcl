@@ -274,7 +274,6 @@ read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 # The chains join fab_clk to the core clocks only while they shift.
 set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
-time_scan_input_hold
 estimate_clock_parasitics
 
 # TIMING REPAIR

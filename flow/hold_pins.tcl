@@ -24,17 +24,6 @@ proc delay_scan_inputs {prefix} {
     puts "$prefix: [llength $names] scan inputs given a delay cell"
 }
 
-# SCAN INPUT PORTS
-# Func mode leaves the held scan inputs without a hold check, and shift mode
-# times them from the tester's edge at the core clock's mean arrival. The
-# flow's sessions, which leave scan_en free, take shift mode's hold budget
-# on them, so that hold repair meets it: scan_in[5] into the control reset
-# synchronizer's scan input missed it by 44.2 ps at SS (run lanes-3).
-proc time_scan_input_hold {} {
-    reset_path -hold -from [get_ports scan_in*]
-    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
-}
-
 # CLOCK PIN SLEW
 # Repair leaves clock nets alone. The driver of each register or macro clock
 # pin whose slew exceeds the bound takes the next drive of its kind, once.

@@ -10,7 +10,6 @@ unset_case_analysis [get_ports scan_en]
 # The chains join fab_clk to the core clocks only while they shift.
 set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
 source flow/hold_pins.tcl
-time_scan_input_hold
 
 # LAYERS
 # Signals on M2 to M7 (pin access reaches M1), the clock trunks on M5 to M7.
