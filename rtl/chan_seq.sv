@@ -73,8 +73,11 @@ module chan_seq #(
   logic [3:0]  pattern [NUM_LANES];
   logic [8:0]  flags [NUM_LANES];
   logic [95:0] pos [NUM_LANES];
-  logic        converged [NUM_LANES];
-  logic        failed [NUM_LANES];
+
+  // The one-bit flags are packed vectors. Synthesis numbers the flops of an
+  // unpacked array from its last element, so their names would swap lanes.
+  logic [NUM_LANES-1:0] converged;
+  logic [NUM_LANES-1:0] failed;
 
   logic       step_go;
   logic       count_gclk;

@@ -26,7 +26,7 @@ module rsqrt_unit (
   logic        hold_clk;
   logic [22:0] hold_fraction;
   logic        hold_odd;
-  logic [15:0] hold_seed;
+  logic [14:0] hold_seed;      // seeds lie in [2^15, 2^16)
   logic [7:0]  hold_exponent;
   logic [1:0]  hold_kind;
 
@@ -43,8 +43,8 @@ module rsqrt_unit (
   logic [17:0] correction_minus_one;
   logic        correction_carry;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [39:0] partial_sum;
-  logic [39:0] partial_carry;
+  logic [39:5] partial_sum;
+  logic [39:5] partial_carry;
   logic [15:0] square;
   logic [16:0] estimate;
   logic [17:0] correction;
@@ -100,7 +100,7 @@ module rsqrt_unit (
   always_ff @(posedge hold_clk) begin
     hold_fraction <= fraction;
     hold_odd <= odd;
-    hold_seed <= seed;
+    hold_seed <= seed[14:0];
     hold_exponent <= exponent;
     hold_kind <= kind;
   end
@@ -117,7 +117,7 @@ module rsqrt_unit (
       multiplier <= square;
     end else begin
       multiplicand <= 24'(correction);
-      multiplier <= hold_seed;
+      multiplier <= {1'b1, hold_seed};
     end
   end
 
@@ -128,14 +128,16 @@ module rsqrt_unit (
     .carry        (tree_carry)
   );
 
+  // The carry word is zero in bits 4:0, so the sum's low five bits never
+  // carry into bit 5 and are not registered.
   always_ff @(posedge clk) begin
-    partial_sum <= tree_sum[39:0];
-    partial_carry <= tree_carry[39:0];
+    partial_sum <= tree_sum[39:5];
+    partial_carry <= tree_carry[39:5];
   end
 
   compound_adder #(.WIDTH(40)) u_product_adder (
-    .x            (partial_sum),
-    .y            (partial_carry),
+    .x            ({partial_sum, 5'd0}),
+    .y            ({partial_carry, 5'd0}),
     .sum          (product),
     .sum_plus_one (product_plus_one),
     .carry_out    (product_carry)
