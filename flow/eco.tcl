@@ -8,8 +8,12 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
+source flow/hold_pins.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock $clock_trunk_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set block [ord::get_db_block]
 
 # With the ECO off, the routed database passes on unchanged.
@@ -19,19 +23,13 @@ if {!$eco_repair} {
     exit
 }
 
-# GLOBAL ROUTES
-# The repairs estimate the nets that they change on global routes (without
-# them repair stops at RSZ-0074), so the session routes the tile globally
-# once. The detailed router keeps the wires of every net that the ECO leaves
-# alone. Every such net keeps its extracted parasitics.
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $congestion_passes
-estimate_parasitics -global_routing
-
 # PARASITICS
-# From the routed database, extracted in a session of its own.
+# Every net keeps its extracted parasitics (extract.tcl) until repair
+# changes it, and a changed net is estimated from placement. A global route
+# in this session was restored from the global-route stage's guides, which
+# miss the pins of new cells, and repair then stopped at RSZ-0074 (run
+# lanes-3).
+estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $stage_dir/12_eco_before.spef
 }
@@ -81,9 +79,7 @@ global_route -start_incremental
 
 # REPAIR
 # Slew and load first, then setup, then hold with the kit's hold cells.
-# On the tile, repair_design stopped at RSZ-0074, since this session's
-# global route reached only 3 of the 7 pins of one net (run lanes-3). Each
-# repair that stops is reported and the stage goes on with the next.
+# Each repair that stops is reported and the stage goes on with the next.
 proc try_repair {label command} {
     if {[catch {uplevel #0 $command} message]} {
         puts "eco: $label stopped: $message"
@@ -91,7 +87,6 @@ proc try_repair {label command} {
 }
 try_repair "slew repair" {repair_design -verbose}
 try_repair "setup repair" {repair_timing -setup -max_iterations 300 -verbose}
-source flow/hold_pins.tcl
 delay_scan_inputs eco_hold_pin
 unset_dont_use [get_lib_cells HB*]
 try_repair "hold repair" {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent -verbose}
@@ -99,42 +94,10 @@ set_dont_use [get_lib_cells HB*]
 delay_scan_inputs eco_hold_pin_left
 
 # CLOCK PIN SLEW
-# repair_design leaves clock nets alone. The driver of each clock pin over
-# the bound takes the next drive of its kind, once per net. A cell resized
-# outside repair stops any later repair at EST-0104, so this comes last.
-set clock_drives {
-    BUF {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-    ICG {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-}
-set resized_drivers {}
-foreach pin [sta::all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $eco_clock_slew_ps} {
-        continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set driver [$iterm getInst]
-        set master [[$driver getMaster] getName]
-        set kind [string range $master 0 2]
-        if {[dict exists $resized_drivers [$driver getName]] || ![dict exists $clock_drives $kind]} {
-            continue
-        }
-        set drives [dict get $clock_drives $kind]
-        set index [lsearch -exact $drives $master]
-        if {$index >= 0 && $index < [llength $drives] - 1} {
-            set bigger [lindex $drives [expr {$index + 1}]]
-            replace_cell [sta::find_instance [$driver getName]] $bigger
-            dict set resized_drivers [$driver getName] "$master $bigger"
-        }
-    }
-}
-dict for {name change} $resized_drivers {
-    puts "clock driver $name: [join $change { to }]"
-}
-puts "clock drivers resized: [dict size $resized_drivers]"
+# A cell resized outside repair stops any later repair at EST-0104, so the
+# clock drivers come last.
+resize_clock_drivers $eco_clock_slew_ps
+report_eco "repaired"
 
 # LEGALIZATION
 # The cells that repair left alone are locked, so that only new and resized
@@ -222,11 +185,38 @@ foreach vt $vt_flavours {
 filler_placement $fillers
 check_placement -verbose
 
+write_db $stage_dir/12_eco_placed.odb
+
 # ROUTE
+# On a routed tile the router can stop with DRT-1231 at a pin of an
+# unchanged net beside the new cells, when it rips that net up (a register
+# file flop's scan enable, in a trial on run lanes-3). The nets of the pins
+# that it names lose their wires as well, and the route runs again.
 set drc_report $stage_dir/12_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter [expr {$droute_passes - 1}] -verbose 1
+set route_command [list detailed_route -output_drc $drc_report -droute_end_iter [expr {$droute_passes - 1}] -verbose 1]
+set route_attempts 4
+for {set attempt 1} {1} {incr attempt} {
+    set route_log $stage_dir/12_eco_route_$attempt.log
+    set failed [catch {tee -file $route_log $route_command} message]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read [open $route_log]]]
+    if {![llength $pins] || $attempt == $route_attempts} {
+        error "eco route attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco route attempt $attempt: $pin without access point, [$net getName] routed again"
+    }
+}
 set markers [regexp -all -line {^violation type} [read [open $drc_report]]]
-puts "eco route: $markers violations"
+puts "eco route: $markers violations after $attempt attempts"
 
 write_db $stage_dir/12_eco.odb
 

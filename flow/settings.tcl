@@ -105,10 +105,11 @@ set clock_leaf_rc_layers {M2 M3}
 # routing around the tree.
 set clock_trim_window_ps 50.0
 set clock_trim_rounds 3
-# Hold margin of the tree stage's repair. At 5 ps, the routed tile missed
-# hold by up to 15.0 ps at FF on its own extraction, 102 fab_in inputs and
-# 79 register-file scan inputs among 256 endpoints (run lanes-3).
-set tree_hold_margin_ps 15
+# Hold margin of the tree stage's repair. At 15 ps it found 13,929
+# endpoints, nearly every scan input among them, and inserted 13,681 hold
+# buffers (run lanes-4, stopped), against 12 at 5 ps. The routed misses are
+# left to the ECO stage.
+set tree_hold_margin_ps 5
 # Clock pin slew on the clock routes above which the pin's driver takes the
 # next drive, below the specification's 60 ps for what the signal routing
 # around the tree adds.
@@ -233,7 +234,7 @@ set congestion_passes 10
 # restored from the guides of the global-route stage, which did not reach
 # every pin (GRT-0304), so slew and setup repair stopped at RSZ-0074, and the
 # guides for the 3,097 changed nets ended with congestion (GRT-0116).
-set eco_repair 0
+set eco_repair 1
 set eco_hold_margin_ps 5
 set eco_hold_buffer_percent 2
 # Clock pin slew above which the pin's driver is resized, below the
