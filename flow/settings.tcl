@@ -230,10 +230,7 @@ set congestion_passes 10
 # ECO
 # Repair on the routed tile's extracted parasitics. Hold repair has its own
 # margin against the router's changes, and a bound in buffers per hundred
-# cells. The stage is off: on run lanes-3 the session's global route was
-# restored from the guides of the global-route stage, which did not reach
-# every pin (GRT-0304), so slew and setup repair stopped at RSZ-0074, and the
-# guides for the 3,097 changed nets ended with congestion (GRT-0116).
+# cells. With 0 the routed database passes on unchanged.
 set eco_repair 1
 set eco_hold_margin_ps 5
 set eco_hold_buffer_percent 2
