@@ -314,15 +314,12 @@ report_clock_tree "clock routes"
 # On the clock routes of run lanes-3, 35 register clock pins lay over the
 # specification's 60 ps (76.6 ps worst, in the lane register files' word
 # clocks), and 4 were still over it at sign-off. The drivers of pins over
-# the bound (settings.tcl) take the next drive, and the clock nets are
-# routed again to read the tree once more.
+# the bound (settings.tcl) take the next drive. The global-route stage reads
+# the tree again; a second global route in this session crashed in the
+# router's net setup (run lanes-4).
 if {[resize_clock_drivers $tree_clock_slew_ps]} {
     detailed_placement
     check_placement -verbose
-    set_nets_to_route [net_names [concat $trunks $leaves]]
-    global_route
-    estimate_parasitics -global_routing
-    report_clock_tree "clock drivers resized"
 }
 
 write_db $stage_dir/9_cts.odb
