@@ -33,6 +33,8 @@ proc resize_clock_drivers {bound_ps} {
         BUF {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
         ICG {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
     }
+    # Every driver is chosen before any is resized, so that no slew is read
+    # while parasitics are out of date.
     set resized {}
     foreach pin [sta::all_registers -clock_pins] {
         if {[get_property $pin slew_max] <= $bound_ps} {
@@ -53,12 +55,12 @@ proc resize_clock_drivers {bound_ps} {
             set index [lsearch -exact $drives $master]
             if {$index >= 0 && $index < [llength $drives] - 1} {
                 set bigger [lindex $drives [expr {$index + 1}]]
-                replace_cell [sta::find_instance [$driver getName]] $bigger
                 dict set resized [$driver getName] "$master $bigger"
             }
         }
     }
     dict for {name change} $resized {
+        replace_cell [sta::find_instance $name] [lindex $change 1]
         puts "clock driver $name: [join $change { to }]"
     }
     puts "clock drivers resized above $bound_ps ps: [dict size $resized]"
