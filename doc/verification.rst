@@ -883,14 +883,14 @@ shapes, and the pins are left to the PIN statements. The reserved tracks are
 read from the database's routing grid, as the gaps that the rules left in
 it.
 
-No routed database of the present design exists yet. On views of its CTS
-database (commit 087b2ec's flow, with SPEF from placement estimates, since
-extraction finds no signal wire there), the abstract and the netlist pass.
-M6 and M7 each carry 1,652 obstructions, the landings of the supply via
-stacks, and no reserved track length is blocked. The LEF is 8.1 MB, most of
-it the threshold-implant obstructions of ``write_abstract_lef`` (188,000
-rectangles). The code for signal wires and patches has not yet run on a
-routed tile, so its size there is not known.
+On run lanes-3's routed database the abstract first left 0.148 um2 of M6
+and 0.001 um2 of M7 uncovered, at 446 M6 and 3 M7 router patches on wire
+ends (for example the M6 patch at x = 205.980 to 206.014 um, y = 85.264 um).
+``flow/views.tcl`` read the shapes after ``extract_parasitics``, which
+rebuilds every routed wire as ordered paths and drops its patches. The
+shapes are now read before extraction. On the same database the abstract
+then passes every item, with 20,079 obstructions over 15.2% of M6 and 5,128
+over 2.6% of M7, and no reserved track length blocked. The LEF is 6.2 MB.
 
 The Liberty views fail at every corner. Every arc of flat timing is in the
 view and every view arc in flat timing, but 5,234 of the 5,340 values at SS,
@@ -945,6 +945,14 @@ release-5's views:
    seen to fail (whole_m6): FAIL M6: obstructions cover 100.0% of the layer and 203682.60 of 203683 um of reserved track where the tile has no shape
    seen to fail (gate): FAIL 1 cells of another master than in the database: _073897_ (OR2x2_ASAP7_75t_R, database AND2x2_ASAP7_75t_R)
    PASS view test: every bad view fails its check
+
+The case ``no_m6_obstructions``, an abstract without its M6 obstructions,
+was run by hand (``scripts/view_abstract.py`` on the changed copy) against
+lanes-3's database:
+
+.. code-block:: text
+
+   FAIL M6: 7903.646 um2 of the tile's own shapes outside the abstract's obstructions and pins
 
 The moved pin also fails against the GDS, on its shape and its label. The
 case ``setup_value`` sets the SS view's setup value of ``axi_araddr[0]`` to

@@ -3,49 +3,17 @@ load_stage final
 set view_dir $build/views
 file mkdir $view_dir
 
-# NETLIST
-# Taps, filler and decap cells have no Liberty view and are left out.
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {![$master isBlock] && ![llength [get_lib_cells -quiet */[$master getName]]]} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical_only $view_dir/$top.v
-
-# PARASITICS
-# The kit's extraction rules hold one model, so every corner's SPEF carries
-# the same parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {SS TT FF} {
-    file delete -force $view_dir/${top}_$corner.spef
-    write_spef $view_dir/${top}_$corner.spef
-    if {![file exists $view_dir/${top}_$corner.spef]} {
-        error "no parasitics written for $corner"
-    }
-}
-
-# CONSTRAINTS
-# The functional SDC as timed on the routed tile, without the port drivers,
-# as the Liberty views are written.
-read_spef $view_dir/${top}_SS.spef
-source flow/no_drivers.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-write_sdc -no_timestamp $view_dir/$top.sdc
-
 # ABSTRACT
-# Written last, since make takes it as the mark of the whole session.
 # write_abstract_lef bloats every shape by ten pitches, which covers most of
 # the reserved M6 track length, and without bloat its abstract of the routed
 # tile is 189 MB. Its M6 and M7 obstructions are therefore replaced by the
 # tile's own shapes on those layers, merged along each track and kept clear
 # of the reserved tracks.
+# The shapes are read before extraction, because extract_parasitics rebuilds
+# every routed wire as ordered paths and drops the router's patches.
+set abstract_raw $view_dir/$top.lef.raw
 set abstract_part $view_dir/$top.lef.part
-write_abstract_lef $abstract_part
+write_abstract_lef $abstract_raw
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -270,8 +238,8 @@ foreach layer $open_layers {
 }
 
 # The abstract with its M6 and M7 obstructions replaced
-set source [open $abstract_part]
-set target [open $view_dir/$top.lef w]
+set source [open $abstract_raw]
+set target [open $abstract_part w]
 set in_obs 0
 set skip 0
 set replaced 0
@@ -300,6 +268,44 @@ while {[gets $source text] >= 0} {
 close $source
 close $target
 if {!$replaced} {
-    error "no OBS section in $abstract_part"
+    error "no OBS section in $abstract_raw"
 }
-file delete $abstract_part
+file delete $abstract_raw
+
+# NETLIST
+# Taps, filler and decap cells have no Liberty view and are left out.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {![$master isBlock] && ![llength [get_lib_cells -quiet */[$master getName]]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $view_dir/$top.v
+
+# PARASITICS
+# The kit's extraction rules hold one model, so every corner's SPEF carries
+# the same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {SS TT FF} {
+    file delete -force $view_dir/${top}_$corner.spef
+    write_spef $view_dir/${top}_$corner.spef
+    if {![file exists $view_dir/${top}_$corner.spef]} {
+        error "no parasitics written for $corner"
+    }
+}
+
+# CONSTRAINTS
+# The functional SDC as timed on the routed tile, without the port drivers,
+# as the Liberty views are written.
+read_spef $view_dir/${top}_SS.spef
+source flow/no_drivers.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+write_sdc -no_timestamp $view_dir/$top.sdc
+
+# ABSTRACT IN PLACE
+# Renamed last, since make takes the abstract as the mark of the whole session.
+file rename -force $abstract_part $view_dir/$top.lef

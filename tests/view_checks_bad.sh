@@ -83,6 +83,15 @@ bad_copy whole_m6 hms_tile.lef awk -v width="$width" -v height="$height" '
     $1 == "OBS" { print "    LAYER M6 ;"; print "     RECT  0 0 " width " " height " ;" }'
 judge whole_m6 abstract.rpt "M6: obstructions cover 100.0% of the layer" view-checks-layout
 
+# An abstract without its M6 obstructions, which leaves the tile's own wires
+# on that layer uncovered
+bad_copy no_m6_obstructions hms_tile.lef awk '
+    $1 == "OBS" { inside = 1 }
+    inside && $1 == "LAYER" { skip = ($2 == "M6") }
+    inside && $1 == "END" { inside = 0; skip = 0 }
+    !skip { print }'
+judge no_m6_obstructions abstract.rpt "M6: [0-9.]+ um2 of the tile's own shapes outside the abstract's obstructions and pins" view-checks-layout
+
 # NETLIST
 bad_copy gate hms_tile.v sed '0,/^ AND2x2_ASAP7_75t_\([A-Z]*\) /s// OR2x2_ASAP7_75t_\1 /'
 judge gate netlist.rpt "1 cells of another master than in the database" view-checks-layout
