@@ -340,8 +340,8 @@ timed in both modes (the sign-off configuration).
 The chip must count its side of each budget from the same point, which
 is the clock's arrival at the tile's pin plus the tile's insertion delay to
 its port registers. That delay is not yet measured on the present
-floorplan. It will be in the Liberty models of the hand-off views, which
-have not yet been compared with flat timing of the routed tile. The sign-off
+floorplan. It will be in the clock tree arcs of the hand-off views'
+Liberty models. The sign-off
 command also holds the port registers of each clock close to their mean
 arrival (55.6 ps for ``clk``), and on the routed tile of release-5 one of
 271 port registers missed that with 57.5 ps.
@@ -632,13 +632,18 @@ have not run them.
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the abstract LEF, a Liberty model per corner
-(each corner in a session of its own), the netlist, SPEF and SDC of the
-routed tile. The views were last built from release-5's database on the star
+``make views`` builds the GDS, the abstract LEF, an early and a late
+Liberty model per corner (each corner in a session of its own), the
+netlist, SPEF and SDC of the routed tile. The chip reads a corner's early
+model with ``read_liberty -min`` and its late model with ``-max``, and
+derates the tile like any other cell, 5% on its delay arcs. The models'
+setup, hold and clock tree values already carry the tile's own derates, so
+the chip must not derate the tile's checks (``-cell_check``). The views were last built from release-5's database on the star
 floorplan, and none exists for the present floorplan yet. On those views the
 pins, the outline and the netlist matched the layout, and the abstract
-failed on the reserved tracks (see Reserved tracks). The Liberty models
-have not been compared with flat timing of the routed tile.
+failed on the reserved tracks (see Reserved tracks). On lanes-3's routed
+database the abstract and the Liberty models written by the present scripts
+pass their checks, the models within 1 ps of flat timing at every corner.
 
 Open and waived items
 ---------------------

@@ -835,20 +835,24 @@ fails when either fails.
   assigns and wires.
 * Liberty (``scripts/view_liberty_check.tcl``): each corner in a session of
   its own reads ``final.odb`` with that corner's Liberty and SPEF from
-  ``build/views`` and the functional SDC without port drivers, as the view
-  was written, and compares every value of ``hms_tile_<corner>.lib`` with
+  ``build/views`` and the functional SDC without port drivers, as the views
+  were written, and compares every value of the early and the late view
+  (``hms_tile_<corner>_early.lib`` and ``hms_tile_<corner>_late.lib``) with
   flat timing. A setup value is the late data delay from the port less the
   capture clock's early latency plus the setup time, taken over the port's
   endpoints, and a hold value the late latency less the early data delay
   plus the hold time. A clock-to-output delay counts from the launching edge
-  at the clock port, with the view's table read at the SDC's output load. The
-  clock tree arcs are the earliest and latest arrival over the clock's
-  register and macro pins. A delay or output transition has one value in the
-  view for both the late and the early analysis, so it is compared with both.
-  Every difference beyond 3 ps fails, and so do a port or an arc found on one
-  side only and a missing view, SPEF or database. VDD and VSS stand in the
-  view as inputs, since ``write_timing_model`` writes no supply pins, and must
-  carry no arc.
+  at the clock port. The clock tree arcs are the earliest and latest arrival
+  over the clock's register and macro pins. The views are read as the chip's
+  timer reads them: a table at the pin's own capacitance plus the SDC's
+  output load, and a delay arc multiplied by the chip's derate for the
+  view's side (0.95 early, 1.05 late), which the chip applies to every
+  cell's delays but not to checks or clock tree arcs. The late view is
+  compared with late flat timing and the early view with early flat timing.
+  Every difference beyond 3 ps fails, and so do a port or an arc found on
+  one side only and a missing view, SPEF or database. VDD and VSS stand in
+  the views as inputs, since ``write_timing_model`` writes no supply pins,
+  and must carry no arc.
 
 Each reader is strict, and a line that it does not understand fails the
 check. On release-5's views the pins, the outline and the netlist pass, and
@@ -892,45 +896,66 @@ shapes are now read before extraction. On the same database the abstract
 then passes every item, with 20,079 obstructions over 15.2% of M6 and 5,128
 over 2.6% of M7, and no reserved track length blocked. The LEF is 6.2 MB.
 
-The Liberty views fail at every corner. Every arc of flat timing is in the
-view and every view arc in flat timing, but 5,234 of the 5,340 values at SS,
-all of them at TT and 4,601 at FF lie more than 3 ps from flat timing (view
-less flat, ps):
+The views of run lanes-3, one per corner from ``write_timing_model``, failed
+at every corner, at SS with 4,922 of 5,340 values more than 3 ps from flat
+timing and -99.5 ps at worst. Single arcs compared by hand with
+``report_checks`` on the routed tile showed four causes:
+
+* ``write_timing_model`` drops the derates. It writes the same file with and
+  without ``set_timing_derate``, and its setup of ``axi_arvalid`` (fall) is
+  the nominal 75.0 ps against 117.4 ps in flat timing. The chip derates no
+  check arc of the view, so the view must carry the tile's derates there.
+* It gives one clock-to-output for the early and the late analysis. The two
+  differ by more than the derates, because the kit's Liberty gives input
+  pins a capacitance range and the early analysis takes its low end. At
+  ``prs_data[79]`` (rise) the nominal early delay is 591.6 ps and the late
+  one 608.3 ps.
+* An output pin's capacitance in the view is its port net's own load
+  (13.475 fF at ``prs_data[79]``), which the chip's timer adds to the
+  external load. The check left it out, and the model's table is also off
+  there, 633.8 ps at 23.475 fF against 608.3 ps in nominal flat timing.
+* Its transitions are the driving cell's at zero input slew into a lumped
+  load, without the port net's resistance, 139.5 ps against 161.6 ps at
+  ``prs_data[79]``.
+
+``flow/view_liberty.tcl`` now takes only the pins, buses and arcs from
+``write_timing_model`` and writes an early and a late view per corner, with
+every value from flat timing in the same session: setup, hold and clock tree
+values as they are, clock-to-output delays of the early and the late
+analysis divided by the chip's derate for that side, and the output
+transitions. Each output is timed at the table's seven external loads (1.44
+to 92.16 fF), and the table is indexed by the pin's own capacitance plus
+that load. OpenSTA keeps a net's reduced parasitics when the port's load
+changes (``prs_data[79]`` kept its 10 fF arrival at 1.44 fF), so the SPEF is
+read again after each ``set_load``, and a corner takes about 20 minutes.
+
+On lanes-3's database the views then pass at every corner (view less flat):
 
 .. list-table::
    :header-rows: 1
 
-   * - values
-     - SS
-     - TT
-     - FF
-   * - setup (472 arcs) and hold (460 arcs)
-     - -41.9 to -19.1
-     - -29.6 to -15.0
-     - -22.7 to -12.0
-   * - clock to output (435 outputs), late
-     - -30.9 to -0.6
-     - -23.4 to -3.2
-     - -19.2 to -3.8
-   * - clock to output, early
-     - +50.8 to +84.9
-     - +36.9 to +61.2
-     - +28.3 to +47.8
-   * - output transition
-     - -86.9 to -4.4
-     - -70.8 to -3.5
-     - -63.5 to -2.6
+   * - corner
+     - values compared
+     - over 3 ps
+     - largest difference
+   * - SS
+     - 7,232
+     - 0
+     - -0.749 ps
+   * - TT
+     - 7,232
+     - 0
+     - -0.567 ps
+   * - FF
+     - 7,232
+     - 0
+     - -0.456 ps
 
-``write_timing_model`` leaves out the SDC's derates. A small test design gave
-the same view with and without ``set_timing_derate``, and with the derates
-removed from the flat side every setup, hold and clock tree value of the
-tile at SS agrees to 0.01 ps. Without derates the late clock-to-output delay still lies
-0.7 to 27.9 ps above flat timing, and the view is the same file when written
-with ``set_load 0`` on the outputs, so that part is not explained yet. The
-transitions lack the port net, where the worst case is ``prs_data[78]``. A
-chip timed on these views would find the setup and hold of the tile's inputs
-12 to 42 ps easier than they are, and its outputs 28 to 85 ps later in the
-hold analysis than they can be, so the views are not fit for hand-off yet.
+The largest differences are output transitions read between two loads of
+the table. Setup, hold and clock tree values agree exactly, since the views
+take them from the same timer, so for them the check holds the files and the
+way the chip reads them. A false path removes the hold check of the scan outputs, so the
+check reads their early clock-to-output from the port's earliest arrival.
 
 ``make view-checks-bad`` (``tests/view_checks_bad.sh``) runs the checks on
 copies of the views with one fault each, and each was seen to fail on
@@ -955,11 +980,12 @@ lanes-3's database:
    FAIL M6: 7903.646 um2 of the tile's own shapes outside the abstract's obstructions and pins
 
 The moved pin also fails against the GDS, on its shape and its label. The
-case ``setup_value`` sets the SS view's setup value of ``axi_araddr[0]`` to
-1000 ps and runs the Liberty check at SS alone. Since the views fail anyway,
-the case passes only when that arc is the worst difference. On the views of
-the CTS database it gave:
+case ``setup_value`` sets the late SS view's setup value of
+``axi_araddr[0]`` to 1000 ps, and ``early_delay`` delays the early SS view's
+clock-to-output of ``prs_data[79]`` by 10 ps. Each runs the Liberty check at
+SS alone. On lanes-3's views, with the commands run by hand:
 
 .. code-block:: text
 
-   seen to fail (setup_value): FAIL 5234 of 5340 view values differ from flat timing by more than 3.0 ps, worst 1176.204 ps at axi_araddr[0]/ctl_clk/setup_rising/rise_constraint
+   FAIL 1 of 7232 view values differ from flat timing by more than 3.0 ps, worst 1177.730 ps at axi_araddr[0]/ctl_clk/setup_rising/rise_constraint in the late view
+   FAIL 1 of 7232 view values differ from flat timing by more than 3.0 ps, worst 9.478 ps at prs_data[79]/clk/rising_edge/cell_rise in the early view

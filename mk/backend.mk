@@ -4,6 +4,7 @@ CORNERS_TCL := flow/corners.tcl
 STAGE_REPORT := flow/stage_report.tcl
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
+VIEW_SIDES := early late
 
 # Kit files for streaming, in the three threshold flavours of settings.tcl.
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -21,7 +22,8 @@ route: $(STAGES)/11_route_detail.odb
 eco: $(STAGES)/12_eco.odb
 final: $(STAGES)/final.gds
 views: $(VIEWS)/hms_tile.gds $(VIEWS)/hms_tile.lef $(VIEWS)/hms_tile.v $(VIEWS)/hms_tile.sdc \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef $(VIEWS)/hms_tile_$(corner).lib)
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef \
+	$(foreach side,$(VIEW_SIDES),$(VIEWS)/hms_tile_$(corner)_$(side).lib))
 
 # STAGES
 $(STAGES)/9_cts.key: flow/cts.tcl flow/hold_pins.tcl $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/8_place_detail.key
@@ -82,6 +84,7 @@ $(VIEWS)/hms_tile.lef: $(STAGES)/views.key $(STAGES)/final.odb
 $(VIEWS)/hms_tile.v $(VIEWS)/hms_tile.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef): $(VIEWS)/hms_tile.lef
 
 $(STAGES)/liberty.key: flow/view_liberty.tcl flow/no_drivers.tcl $(CORNERS_TCL) $(SDC) $(STAGES)/views.key
-$(VIEWS)/hms_tile_%.lib: $(STAGES)/liberty.key $(VIEWS)/hms_tile_%.spef
+# A corner's early and late Liberty come from one session.
+$(VIEWS)/hms_tile_%_early.lib $(VIEWS)/hms_tile_%_late.lib: $(STAGES)/liberty.key $(VIEWS)/hms_tile_%.spef
 	CORNER=$* $(OPENROAD) flow/view_liberty.tcl > $(VIEWS)/liberty_$*.log 2>&1 || (tail -20 $(VIEWS)/liberty_$*.log; exit 1)
 	$(KEEP_KEY)

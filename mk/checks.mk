@@ -65,13 +65,14 @@ view-checks-layout:
 	    --report $(VIEW_CHECKS)/netlist.rpt || { echo "FAIL netlist view"; status=1; }; \
 	exit $$status
 
-# Each corner's Liberty view against flat timing of the final database with
-# that corner's parasitics, in a session of its own.
+# Each corner's early and late Liberty views against flat timing of the
+# final database with that corner's parasitics, in a session of its own.
 liberty-check:
 	mkdir -p $(VIEW_CHECKS)
 	status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	    CORNER=$$corner DB=$(STAGES)/final.odb LIBERTY=$(VIEWS)/hms_tile_$$corner.lib SPEF=$(VIEWS)/hms_tile_$$corner.spef \
+	    CORNER=$$corner DB=$(STAGES)/final.odb SPEF=$(VIEWS)/hms_tile_$$corner.spef \
+	        LIBERTY_EARLY=$(VIEWS)/hms_tile_$${corner}_early.lib LIBERTY_LATE=$(VIEWS)/hms_tile_$${corner}_late.lib \
 	        REPORT=$(VIEW_CHECKS)/liberty_$$corner.rpt $(OPENROAD) scripts/view_liberty_check.tcl > $(VIEW_CHECKS)/liberty_$$corner.log 2>&1 \
 	        || { echo "FAIL liberty view $$corner"; status=1; }; \
 	done; \

@@ -57,15 +57,15 @@ if {$corner ni {SS TT FF}} {
     result 0 "CORNER must be SS, TT or FF, not '$corner'"
     finish
 }
-foreach {name what} {DB database LIBERTY Liberty SPEF parasitics} {
+foreach {name what} {DB database LIBERTY_EARLY "early Liberty" LIBERTY_LATE "late Liberty" SPEF parasitics} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         result 0 "no readable $what in $name"
         finish
     }
 }
 
-# LIBERTY VIEW
-# Read strictly, line by line, as write_timing_model writes it: a line or an
+# LIBERTY VIEWS
+# Read strictly, line by line, as the flow writes them: a line or an
 # attribute that this reader does not know fails the check, and so does a
 # table on another variable than the output load.
 set groups {
@@ -91,139 +91,157 @@ set attributes {
 }
 set tables {cell_rise cell_fall rise_transition fall_transition rise_constraint fall_constraint}
 
-set library ""
-set units {}
-set templates {}
-set pins {}
-set arcs {}
-set unread {}
-set stack {}
-set number 0
-set source [open $::env(LIBERTY)]
-while {[gets $source text] >= 0} {
-    incr number
-    set text [string trim $text]
-    set context [lindex $stack end 0]
-    if {$text eq ""} {
-        continue
-    } elseif {$text eq "\}"} {
-        if {![llength $stack]} {
-            lappend unread "$number: $text"
-            continue
-        }
-        lassign [lindex $stack end] kind name body
-        set stack [lrange $stack 0 end-1]
-        switch -- $kind {
-            lu_table_template {
-                dict set templates $name $body
-            }
-            pin {
-                dict set pins $name [dict merge {direction "" clock false} $body]
-            }
-            timing {
-                foreach arc [dict get $body arcs] {
-                    lappend arcs [dict merge [dict remove $body arcs] [list pin [lindex $stack end 1]] $arc]
-                }
-            }
-            default {
-                if {$kind in $tables} {
-                    set timing [lindex $stack end 2]
-                    dict lappend timing arcs [list table $kind template $name body $body]
-                    lset stack end 2 $timing
-                }
-            }
-        }
-    } elseif {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $text -> kind name]} {
-        set allowed [expr {$context eq "" ? {library} : ([dict exists $groups $context] ? [dict get $groups $context] : {})}]
-        if {$kind ni $allowed} {
-            lappend unread "$number: $text"
-            lappend stack [list unknown $name {}]
-            continue
-        }
-        if {$kind eq "library"} {
-            set library $name
-        }
-        lappend stack [list $kind $name [expr {$kind eq "timing" ? {arcs {}} : {}}]]
-    } elseif {[regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$} $text -> key value] ||
-              [regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*;$} $text -> key value]} {
-        set kind [expr {$context in $tables ? "table" : $context}]
-        if {![dict exists $attributes $kind] || $key ni [dict get $attributes $kind]} {
-            lappend unread "$number: $text"
-            continue
-        }
-        if {$kind eq "library" && $key in {time_unit capacitive_load_unit}} {
-            dict set units $key [string map {{ } {}} $value]
-        }
-        set body [lindex $stack end 2]
-        dict set body $key $value
-        lset stack end 2 $body
-    } else {
-        lappend unread "$number: $text"
-    }
-}
-close $source
-if {[llength $stack]} {
-    lappend unread "end of file inside [lindex $stack end 0] [lindex $stack end 1]"
-}
-if {[dict exists $units time_unit] && [dict get $units time_unit] ne "1ps"} {
-    lappend unread "time unit [dict get $units time_unit], not 1ps"
-}
-if {[dict exists $units capacitive_load_unit] && [dict get $units capacitive_load_unit] ne "1,fF"} {
-    lappend unread "load unit [dict get $units capacitive_load_unit], not 1 fF"
-}
-if {[dict size $units] != 2} {
-    lappend unread "no time or load unit"
-}
-if {$library ne "${top}_$corner"} {
-    lappend unread "library $library, not ${top}_$corner"
-}
 proc numbers {text} {
     return [split [string map {{ } {}} $text] ,]
 }
 
-foreach arc $arcs {
-    set template [dict get $arc template]
-    set body [dict get $arc body]
-    set what "[dict get $arc pin] [dict get $arc table]"
-    if {![dict exists $body values]} {
-        lappend unread "$what without values"
-        continue
+# A view as {library templates pins arcs unread}
+proc read_view {path name} {
+    global groups attributes tables
+    set library ""
+    set units {}
+    set templates {}
+    set pins {}
+    set arcs {}
+    set unread {}
+    set stack {}
+    set number 0
+    set source [open $path]
+    while {[gets $source text] >= 0} {
+        incr number
+        set text [string trim $text]
+        set context [lindex $stack end 0]
+        if {$text eq ""} {
+            continue
+        } elseif {$text eq "\}"} {
+            if {![llength $stack]} {
+                lappend unread "$number: $text"
+                continue
+            }
+            lassign [lindex $stack end] kind group_name body
+            set stack [lrange $stack 0 end-1]
+            switch -- $kind {
+                lu_table_template {
+                    dict set templates $group_name $body
+                }
+                pin {
+                    dict set pins $group_name [dict merge {direction "" clock false capacitance 0.0} $body]
+                }
+                timing {
+                    foreach arc [dict get $body arcs] {
+                        lappend arcs [dict merge [dict remove $body arcs] [list pin [lindex $stack end 1]] $arc]
+                    }
+                }
+                default {
+                    if {$kind in $tables} {
+                        set timing [lindex $stack end 2]
+                        dict lappend timing arcs [list table $kind template $group_name body $body]
+                        lset stack end 2 $timing
+                    }
+                }
+            }
+        } elseif {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $text -> kind group_name]} {
+            set allowed [expr {$context eq "" ? {library} : ([dict exists $groups $context] ? [dict get $groups $context] : {})}]
+            if {$kind ni $allowed} {
+                lappend unread "$number: $text"
+                lappend stack [list unknown $group_name {}]
+                continue
+            }
+            if {$kind eq "library"} {
+                set library $group_name
+            }
+            lappend stack [list $kind $group_name [expr {$kind eq "timing" ? {arcs {}} : {}}]]
+        } elseif {[regexp {^(\w+)\s*:\s*"?([^";]*?)"?\s*;?$} $text -> key value] ||
+                  [regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*;$} $text -> key value]} {
+            set kind [expr {$context in $tables ? "table" : $context}]
+            if {![dict exists $attributes $kind] || $key ni [dict get $attributes $kind]} {
+                lappend unread "$number: $text"
+                continue
+            }
+            if {$kind eq "library" && $key in {time_unit capacitive_load_unit}} {
+                dict set units $key [string map {{ } {}} $value]
+            }
+            set body [lindex $stack end 2]
+            dict set body $key $value
+            lset stack end 2 $body
+        } else {
+            lappend unread "$number: $text"
+        }
     }
-    set values [numbers [dict get $body values]]
-    set index {0}
-    if {$template ne "scalar"} {
-        if {![dict exists $templates $template] || [dict get $templates $template variable_1] ne "total_output_net_capacitance"} {
-            lappend unread "$what on template $template"
+    close $source
+    if {[llength $stack]} {
+        lappend unread "end of file inside [lindex $stack end 0] [lindex $stack end 1]"
+    }
+    if {[dict exists $units time_unit] && [dict get $units time_unit] ne "1ps"} {
+        lappend unread "time unit [dict get $units time_unit], not 1ps"
+    }
+    if {[dict exists $units capacitive_load_unit] && [dict get $units capacitive_load_unit] ne "1,fF"} {
+        lappend unread "load unit [dict get $units capacitive_load_unit], not 1 fF"
+    }
+    if {[dict size $units] != 2} {
+        lappend unread "no time or load unit"
+    }
+    if {$library ne $name} {
+        lappend unread "library $library, not $name"
+    }
+    foreach {pin body} $pins {
+        if {![string is double -strict [dict get $body capacitance]]} {
+            lappend unread "pin $pin with capacitance [dict get $body capacitance]"
+        }
+    }
+
+    foreach arc $arcs {
+        set template [dict get $arc template]
+        set body [dict get $arc body]
+        set what "[dict get $arc pin] [dict get $arc table]"
+        if {![dict exists $body values]} {
+            lappend unread "$what without values"
             continue
         }
-        set index [numbers [dict get $templates $template index_1]]
-        if {[dict exists $body index_1]} {
-            set index [numbers [dict get $body index_1]]
+        set values [numbers [dict get $body values]]
+        set index {0}
+        if {$template ne "scalar"} {
+            if {![dict exists $templates $template] || [dict get $templates $template variable_1] ne "total_output_net_capacitance"} {
+                lappend unread "$what on template $template"
+                continue
+            }
+            set index [numbers [dict get $templates $template index_1]]
+            if {[dict exists $body index_1]} {
+                set index [numbers [dict get $body index_1]]
+            }
+        }
+        set bad {}
+        foreach number [concat $index $values] {
+            if {![string is double -strict $number]} {
+                lappend bad $number
+            }
+        }
+        if {[llength $bad]} {
+            lappend unread "$what with [join $bad] for a number"
+        } elseif {[llength $values] != [llength $index] || ($template ne "scalar" && [llength $index] < 2)} {
+            lappend unread "$what with [llength $values] values on [llength $index] loads"
         }
     }
-    set bad {}
-    foreach number [concat $index $values] {
-        if {![string is double -strict $number]} {
-            lappend bad $number
-        }
-    }
-    if {[llength $bad]} {
-        lappend unread "$what with [join $bad] for a number"
-    } elseif {[llength $values] != [llength $index] || ($template ne "scalar" && [llength $index] < 2)} {
-        lappend unread "$what with [llength $values] values on [llength $index] loads"
-    }
+    return [dict create library $library templates $templates pins $pins arcs $arcs unread $unread]
 }
-listing "unread view lines" $unread
-if {[llength $unread]} {
-    result 0 "view $::env(LIBERTY) read, [llength $unread] lines not understood[examples $unread 3]"
-    finish
+
+set views {}
+foreach side {early late} {
+    set path $::env(LIBERTY_[string toupper $side])
+    set view [read_view $path ${top}_${corner}_$side]
+    set unread [dict get $view unread]
+    listing "unread lines of the $side view" $unread
+    if {[llength $unread]} {
+        result 0 "$side view $path read, [llength $unread] lines not understood[examples $unread 3]"
+        finish
+    }
+    result 1 "$side view $path read: [dict size [dict get $view pins]] pins, [llength [dict get $view arcs]] tables"
+    dict set views $side $view
 }
-result 1 "view $::env(LIBERTY) read: [dict size $pins] pins, [llength $arcs] tables"
 
 # Value of a table at an output load in fF, interpolated as the timer does
 # and extended linearly beyond the index
-proc table_value {arc load} {
-    global templates
+proc table_value {templates arc load} {
     set body [dict get $arc body]
     set values [numbers [dict get $body values]]
     if {[dict get $arc template] eq "scalar"} {
@@ -273,47 +291,50 @@ foreach port [all_inputs] {
 }
 
 # PORTS
-set missing {}
-set extra {}
-set direction_differs {}
 set ports {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
     dict set ports $name [get_property $port direction]
 }
-# write_timing_model writes no supply pins, so VDD and VSS stand in the view
+# write_timing_model writes no supply pins, so VDD and VSS stand in the views
 # as inputs, which must carry no arc.
-set supply_arcs {}
-foreach arc $arcs {
-    if {[dict exists $ports [dict get $arc pin]] && [dict get $ports [dict get $arc pin]] in {power ground}} {
-        lappend supply_arcs [dict get $arc pin]
+dict for {side view} $views {
+    set pins [dict get $view pins]
+    set missing {}
+    set extra {}
+    set direction_differs {}
+    set supply_arcs {}
+    foreach arc [dict get $view arcs] {
+        if {[dict exists $ports [dict get $arc pin]] && [dict get $ports [dict get $arc pin]] in {power ground}} {
+            lappend supply_arcs [dict get $arc pin]
+        }
     }
+    dict for {name direction} $ports {
+        if {$direction in {power ground} && [dict exists $pins $name] && [dict get $pins $name direction] eq "input"} {
+            continue
+        }
+        if {![dict exists $pins $name]} {
+            lappend missing $name
+        } elseif {[dict get $pins $name direction] ne $direction} {
+            lappend direction_differs "$name ([dict get $pins $name direction], design $direction)"
+        }
+    }
+    dict for {name body} $pins {
+        if {![dict exists $ports $name]} {
+            lappend extra $name
+        }
+    }
+    result [expr {![llength $missing]}] "$side view: [llength $missing] of [dict size $ports] ports missing[examples $missing]"
+    result [expr {![llength $extra]}] "$side view: [llength $extra] pins not in the design[examples $extra]"
+    result [expr {![llength $direction_differs]}] "$side view: [llength $direction_differs] pins with another direction than in the design[examples $direction_differs]"
+    result [expr {![llength $supply_arcs]}] "$side view: [llength $supply_arcs] arcs on supply pins[examples [lsort -unique $supply_arcs]]"
+    listing "pins missing from the $side view" $missing
+    listing "extra pins of the $side view" $extra
 }
-dict for {name direction} $ports {
-    if {$direction in {power ground} && [dict exists $pins $name] && [dict get $pins $name direction] eq "input"} {
-        continue
-    }
-    if {![dict exists $pins $name]} {
-        lappend missing $name
-    } elseif {[dict get $pins $name direction] ne $direction} {
-        lappend direction_differs "$name ([dict get $pins $name direction], design $direction)"
-    }
-}
-dict for {name body} $pins {
-    if {![dict exists $ports $name]} {
-        lappend extra $name
-    }
-}
-result [expr {![llength $missing]}] "[llength $missing] of [dict size $ports] ports missing from the view[examples $missing]"
-result [expr {![llength $extra]}] "[llength $extra] view pins not in the design[examples $extra]"
-result [expr {![llength $direction_differs]}] "[llength $direction_differs] pins with another direction than in the design[examples $direction_differs]"
-result [expr {![llength $supply_arcs]}] "[llength $supply_arcs] arcs on supply pins[examples [lsort -unique $supply_arcs]]"
-listing "missing pins" $missing
-listing "extra pins" $extra
 
 # Flat values by arc, in ps: {pin related type table} to {late early}, where a
-# check has one side only. A Liberty arc without min and max serves both the
-# late and the early analysis at the chip, so a delay is held to both.
+# check or a clock tree arc has one side only. The late view is held to the
+# late values and the early view to the early ones.
 set flat {}
 
 proc keep {key side value} {
@@ -397,6 +418,24 @@ dict for {key name} $slews {
     }
 }
 
+# A false path removes the hold check of the scan outputs, and with it their
+# early paths. Their early clock-to-output is the port's earliest arrival
+# from the launching edge.
+dict for {key values} $flat {
+    lassign $key name related type table
+    if {[lindex $values 1] ne "" || ![regexp {^(rising|falling)_edge$} $type -> edge] || ![string match cell_* $table]} {
+        continue
+    }
+    set clock [sta::find_clock [dict get $clock_ports $related]]
+    set rf [string range $table 5 end]
+    set arrival [get_property [sta::get_port_pin_error port [get_ports $name]] arrival_min_$rf]
+    if {![string is double -strict $arrival] || abs($arrival) >= 1e29} {
+        continue
+    }
+    set edge_time [$clock time [expr {$edge eq "rising" ? "rise" : "fall"}]]
+    keep $key min [expr {$arrival - $edge_time * 1e12}]
+}
+
 # Clock ports: the earliest and latest arrival of each clock edge over the
 # clock's register and macro clock pins.
 dict for {name clock_name} $clock_ports {
@@ -414,56 +453,69 @@ dict for {name clock_name} $clock_ports {
     }
 }
 
-# VIEW AGAINST FLAT TIMING
+# VIEWS AGAINST FLAT TIMING
+# As the chip's analysis reads them: a table at the pin's own capacitance
+# plus the external load, and the delay arcs, but neither the checks nor the
+# clock tree arcs, multiplied by the chip's derate for the view's side.
+set chip_derate {early 0.95 late 1.05}
 set compared 0
 set over {}
 set unmatched {}
-set seen {}
-foreach arc $arcs {
-    set pin [dict get $arc pin]
-    if {![dict exists $ports $pin]} {
-        continue
-    }
-    set related [expr {[dict exists $arc related_pin] ? [dict get $arc related_pin] : ""}]
-    set key [list $pin $related [dict get $arc timing_type] [dict get $arc table]]
-    dict set seen $key 1
-    if {![dict exists $flat $key]} {
-        lappend unmatched [join $key /]
-        continue
-    }
-    set load 0.0
-    if {[dict get $ports $pin] eq "output"} {
-        set port [get_ports $pin]
-        set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
-    }
-    set view [table_value $arc $load]
-    set labels {late early}
-    if {[regexp {^(setup|hold)|clock_tree} [dict get $arc timing_type]]} {
-        set labels {{} {}}
-    }
-    foreach value [dict get $flat $key] label $labels {
+set missing_arcs {}
+dict for {side view} $views {
+    set pins [dict get $view pins]
+    set templates [dict get $view templates]
+    set seen {}
+    foreach arc [dict get $view arcs] {
+        set pin [dict get $arc pin]
+        if {![dict exists $ports $pin]} {
+            continue
+        }
+        set related [expr {[dict exists $arc related_pin] ? [dict get $arc related_pin] : ""}]
+        set type [dict get $arc timing_type]
+        set key [list $pin $related $type [dict get $arc table]]
+        dict set seen $key 1
+        if {![dict exists $flat $key]} {
+            lappend unmatched "$side [join $key /]"
+            continue
+        }
+        set load 0.0
+        if {[dict get $ports $pin] eq "output"} {
+            set port [get_ports $pin]
+            set load [expr {[dict get $pins $pin capacitance] + ([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+        }
+        set view_value [table_value $templates $arc $load]
+        lassign [dict get $flat $key] late early
+        if {[regexp {^(setup|hold)|clock_tree} $type]} {
+            set value [expr {$late ne "" ? $late : $early}]
+        } else {
+            set value [expr {$side eq "late" ? $late : $early}]
+            if {[string match cell_* [dict get $arc table]]} {
+                set view_value [expr {$view_value * [dict get $chip_derate $side]}]
+            }
+        }
         if {$value eq ""} {
+            lappend unmatched "$side [join $key /]"
             continue
         }
         incr compared
-        set difference [expr {$view - $value}]
+        set difference [expr {$view_value - $value}]
         set flag [expr {abs($difference) > $tolerance_ps ? "over" : ""}]
         if {$flag ne ""} {
-            lappend over [list $difference [join $key /] $label]
+            lappend over [list $difference [join $key /] $side]
         }
         puts $report [format "    %-22s %-10s %-20s %-16s %-5s view %9.3f flat %9.3f difference %8.3f %s" \
-            {*}$key $label $view $value $difference $flag]
+            {*}$key $side $view_value $value $difference $flag]
+    }
+    dict for {key values} $flat {
+        if {![dict exists $seen $key]} {
+            lappend missing_arcs "$side [join $key /]"
+        }
     }
 }
-set missing_arcs {}
-dict for {key values} $flat {
-    if {![dict exists $seen $key]} {
-        lappend missing_arcs [join $key /]
-    }
-}
-result [expr {![llength $missing_arcs]}] "[llength $missing_arcs] arcs of flat timing missing from the view[examples $missing_arcs]"
+result [expr {![llength $missing_arcs]}] "[llength $missing_arcs] arcs of flat timing missing from the views[examples $missing_arcs]"
 result [expr {![llength $unmatched]}] "[llength $unmatched] view arcs without flat timing[examples $unmatched]"
-listing "arcs missing from the view" $missing_arcs
+listing "arcs missing from the views" $missing_arcs
 listing "view arcs without flat timing" $unmatched
 set worst ""
 foreach item $over {
@@ -473,5 +525,5 @@ foreach item $over {
 }
 result [expr {$compared > 0 && ![llength $over]}] [format "%d of %d view values differ from flat timing by more than %.1f ps%s" \
     [llength $over] $compared $tolerance_ps \
-    [expr {$worst eq "" ? "" : [string trimright [format ", worst %.3f ps at %s %s" {*}$worst]]}]]
+    [expr {$worst eq "" ? "" : [string trimright [format ", worst %.3f ps at %s in the %s view" {*}$worst]]}]]
 finish

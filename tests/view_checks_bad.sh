@@ -97,14 +97,32 @@ bad_copy gate hms_tile.v sed '0,/^ AND2x2_ASAP7_75t_\([A-Z]*\) /s// OR2x2_ASAP7_
 judge gate netlist.rpt "1 cells of another master than in the database" view-checks-layout
 
 # LIBERTY
-# The SS view's setup value of one input set to 1000 ps, which must stand out
-# as the worst difference to flat timing. Only that corner is judged.
-bad_copy setup_value hms_tile_SS.lib awk -v pin="$pin" '
+# The late SS view's setup value of one input set to 1000 ps, which must
+# stand out as the worst difference to flat timing. Only that corner is
+# judged.
+bad_copy setup_value hms_tile_SS_late.lib awk -v pin="$pin" '
     index($0, "pin(\"" pin "\")") { inside = 1 }
     inside && /timing_type : setup_rising/ { setup = 1 }
     setup && /values\(/ { sub(/values\("[^"]*"\)/, "values(\"1000.00000\")"); inside = 0; setup = 0 }
     { print }'
-judge setup_value liberty_SS.rpt "worst [0-9.]+ ps at axi_araddr\[0\]/ctl_clk/setup_rising/rise_constraint" liberty-check VIEW_CORNERS=SS
+judge setup_value liberty_SS.rpt "worst [0-9.]+ ps at axi_araddr\[0\]/ctl_clk/setup_rising/rise_constraint in the late view" liberty-check VIEW_CORNERS=SS
+
+# The early SS view's clock-to-output of one output 10 ps later at every
+# load, which the chip's early derate makes 9.5 ps
+bad_copy early_delay hms_tile_SS_early.lib awk -v pin="prs_data[79]" '
+    index($0, "pin(\"" pin "\")") { inside = 1 }
+    inside && /cell_rise/ { delay = 1 }
+    delay && /values\(/ {
+        match($0, /"[^"]*"/)
+        count = split(substr($0, RSTART + 1, RLENGTH - 2), numbers, ",")
+        text = ""
+        for (i = 1; i <= count; i++) text = text (i > 1 ? ", " : "") sprintf("%.5f", numbers[i] + 10)
+        sub(/"[^"]*"/, "\"" text "\"")
+        inside = 0
+        delay = 0
+    }
+    { print }'
+judge early_delay liberty_SS.rpt "worst [0-9.]+ ps at prs_data\[79\]/clk/rising_edge/cell_rise in the early view" liberty-check VIEW_CORNERS=SS
 
 if [ $status -eq 0 ]; then
     echo "PASS view test: every bad view fails its check"
