@@ -144,16 +144,58 @@ foreach inst [$block getInsts] {
         dict set changed_cells $name moved
     }
 }
+
+# NEIGHBOURS
+# The router stopped with DRT-1231 at pins of unchanged nets within a micron
+# of new cells (register file flops' scan enables), when it ripped those
+# nets up (trial on run lanes-3). With a neighbour distance set, the signal
+# nets of every cell within it of a changed cell, in its row and the rows
+# beside it, are routed again too. Clock nets keep their wires, so that the
+# tree stays as routed.
+set neighbours {}
+if {$eco_neighbour_um >= 0} {
+    set reach [ord::microns_to_dbu $eco_neighbour_um]
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set rows {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    dict for {name kind} $changed_cells {
+        set box [[$block findInst $name] getBBox]
+        set first [expr {[$box yMin] / $row_height - 1}]
+        set last [expr {([$box yMax] - 1) / $row_height + 1}]
+        for {set row $first} {$row <= $last} {incr row} {
+            if {![dict exists $rows $row]} {
+                continue
+            }
+            foreach entry [dict get $rows $row] {
+                lassign $entry x0 x1 other
+                if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+                    dict set neighbours $other 1
+                }
+            }
+        }
+    }
+}
+
 set rerouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
     }
     set name [$net getName]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
     set touched [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
     if {!$touched} {
         foreach iterm [$net getITerms] {
-            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+            set inst_name [[$iterm getInst] getName]
+            if {[dict exists $changed_cells $inst_name]} {
+                set touched 1
+                break
+            }
+            if {!$clock && [dict exists $neighbours $inst_name] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
                 set touched 1
                 break
             }
@@ -170,7 +212,7 @@ set kinds {new 0 resized 0 moved 0}
 foreach kind [dict values $changed_cells] {
     dict incr kinds $kind
 }
-puts "eco: cells $kinds, [llength $rerouted] nets routed again"
+puts "eco: cells $kinds, [dict size $neighbours] cells beside them, [llength $rerouted] nets routed again"
 
 global_route -end_incremental -congestion_report_file $stage_dir/12_congestion.rpt \
     -congestion_iterations $congestion_passes
@@ -194,7 +236,6 @@ write_db $stage_dir/12_eco_placed.odb
 # that it names lose their wires as well, and the route runs again.
 set drc_report $stage_dir/12_eco_drc.rpt
 set route_command [list detailed_route -output_drc $drc_report -droute_end_iter [expr {$droute_passes - 1}] -verbose 1]
-set route_attempts 4
 for {set attempt 1} {1} {incr attempt} {
     set route_log $stage_dir/12_eco_route_$attempt.log
     set failed [catch {tee -file $route_log $route_command} message]
@@ -202,7 +243,7 @@ for {set attempt 1} {1} {incr attempt} {
         break
     }
     set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read [open $route_log]]]
-    if {![llength $pins] || $attempt == $route_attempts} {
+    if {![llength $pins] || $attempt == $eco_route_attempts} {
         error "eco route attempt $attempt: $message"
     }
     foreach {line pin} $pins {

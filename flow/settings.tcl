@@ -234,6 +234,15 @@ set congestion_passes 10
 set eco_repair 1
 set eco_hold_margin_ps 5
 set eco_hold_buffer_percent 2
+# Distance from a changed cell within which the other cells' nets are
+# routed again (eco.tcl, NEIGHBOURS), or -1 for none. At 1 um the trial on
+# run lanes-3 routed 19,438 nets again in place of 3,309, and the router's
+# first pass reached 51,567 violations, as many as a route from scratch.
+set eco_neighbour_um -1
+# Routes of the ECO, each after the nets of the pins that the last one
+# found without access point (DRT-1231) have lost their wires. The trial on
+# run lanes-3 met one such pin in each of its first two routes.
+set eco_route_attempts 8
 # Clock pin slew above which the pin's driver is resized, below the
 # specification's 60 ps for the extraction's differences.
 set eco_clock_slew_ps 56
