@@ -193,7 +193,8 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - medium
      - The func SDC bounds every path from ``clk`` to ``fab_clk`` by one
        fabric period with no hold check, and bounds the scan ports like the
-       resets; shift mode times both.
+       resets, with shift mode's hold budget on the scan inputs so that the
+       flow's hold repair meets shift-mode hold; shift mode times both.
      - ``signoff run --only slack,constrained,exceptions,sdc`` on
        release-5's database: the bounded paths meet their bound, worst
        +0.728 ns at ``scan_out[1]``; full sign-off of run lanes-3, where
@@ -228,8 +229,14 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        analysed VSS, whose assumed bump sites lay on VDD straps.
      - medium
      - Synthesis keeps every state encoding; each rail's bump sites lie on
-       its own M9 straps.
-     - run lanes-1 (rtl), ``signoff run --only ir`` on release-5's database
+       its own M9 straps. The 7 differing and 6 unpartnered registers left
+       in lanes-3 are traced to flop names of one-bit unpacked arrays and to
+       flops that synthesis removed; the arrays are packed and the RTL no
+       longer states those flops.
+     - run lanes-1 (rtl), ``signoff run --only ir`` on release-5's database;
+       ``signoff run --only rtl`` with the new RTL against the lanes-3
+       netlist (only the six renamed registers differ, every register
+       partnered); the sign-off of lanes-4 is still to run
    * - L1
      - With the read data of the 20 banks in full at the front end, no
        arrangement of the banks kept the field's cut budget under half of

@@ -777,6 +777,17 @@ carry chain of 26 gates, the worst setup path of the routed tile. With
 ``dc2 -l``, which keeps the logic levels, the lanes map to 763 to 814 ps in
 ABC against 954 to 1,019 ps, and synthesis gives 82,669 cells.
 
+Two more RTL changes have a failing sign-off check as their reason. The
+sign-off register comparison paired lane 0's ``converged`` and ``failed``
+flags in the sequencer with lane 2's, because synthesis numbers the flops
+of a one-bit unpacked array from its last element; both are packed vectors
+now. It also found six registers of the reciprocal square root without a
+partner, the seed's bit 15 (every seed sets it) and the low five bits of the
+product's sum and carry words (the carry word is zero there), which
+synthesis removed as constant or unread; the RTL no longer registers them.
+Neither changes behaviour: every bench run gives the same log, and the
+mutants and coverage pass. Synthesis gives 82,875 cells (run lanes-4).
+
 Floorplan
 ---------
 

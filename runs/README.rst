@@ -130,3 +130,19 @@ that decided something has its own record beside this file.
      - 0 (two extra passes)
      - 0 after ten passes
      - not read
+   * - eco-1
+     - the ECO stage on the routed database of lanes-3; repair ran, the route stopped at DRT-1231
+     - -16.0 (estimates for the changed nets)
+     - not read
+     - +4.4 (FF, estimates for the changed nets)
+     - 0 (incremental, 3,309 nets)
+     - not ended
+     - not read
+   * - lanes-4
+     - tie fan-out, scan-input hold budget, clock-driver sizing, dc2 -l and the RTL register fixes; global route, detailed route started
+     - +15.3 (global-route parasitics)
+     - 0
+     - -17.3 (FF, global-route parasitics)
+     - 0 (six extra passes)
+     - see the record
+     - not read

@@ -1,0 +1,91 @@
+lanes-4: the misses of lanes-3 fixed at their stages, and the ECO stage on
+===========================================================================
+
+Run lanes-4 rebuilds the tile from synthesis with ``make route THREADS=8``
+in a clean build folder, with the changes that the sign-off of lanes-3
+asked for:
+
+* synthesis keeps ABC's logic levels (``dc2 -l``), so the FMA's carry is
+  no longer a 26-gate chain;
+* the sequencer's one-bit ``converged`` and ``failed`` flags are packed
+  vectors, and the reciprocal square root no longer registers the bits
+  that synthesis removed, so the sign-off register comparison can pair
+  every register (see below);
+* after placement every load of a constant gets a tie cell of its own;
+* func mode gives the scan inputs shift mode's hold budget in place of a
+  hold false path, so the flow's hold repair meets shift-mode hold;
+* the tree stage resizes the driver of every clock pin over 50 ps on the
+  clock routes;
+* setup repair on global routes keeps a 15 ps margin;
+* the ECO stage repairs the routed tile (see eco-1).
+
+Tries that were stopped
+-----------------------
+
+The run was restarted four times before it got past the tree:
+
+* Twice in placement, once for the RTL change above and once because
+  OpenSTA has no ``reset_path`` to lift the func SDC's hold false path on
+  the scan inputs in the flow's sessions. The func SDC now gives those
+  inputs a budget itself.
+* With a hold margin of 15 ps in the tree stage, repair found 13,929
+  endpoints, nearly every scan input among them, and inserted 13,681 hold
+  buffers. The margin is 5 ps again, and routed misses are left to the ECO
+  stage.
+* A second global route of the clock nets in the tree stage, to read the
+  tree after the clock drivers were resized, crashed in the router's net
+  setup (signal 11 in ``grt::GlobalRouter::findNets``). The global-route
+  stage reads the tree instead.
+
+Synthesis to the tree
+---------------------
+
+Synthesis gave 82,875 cells (24,403 um2). Placement split the two tie
+cells' fan-out into 368 TIEHI and 32 TIELO cells. The tree stage:
+
+.. code-block:: text
+
+   clk spread at SS before trim round 0: 66.4 ps
+   clk trim: 11 buffers
+   ctl_clk delay: 10 buffers of 23.1 ps, 3.1 ps before clk at SS, was 225.4 ps
+   [INFO RSZ-0046] Found 7031 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6944 hold buffers.
+   slack SS  clk       setup 6.3 ps  hold 15.3 ps
+   slack FF  clk       setup 280.6 ps  hold 1.7 ps
+   clock routes: clk      SS  spread  55.0 ps, latency 371.9 to 426.8 ps
+   clock routes: clk      FF  spread  37.8 ps, latency 224.1 to 261.9 ps
+   clock routes: clock pin slew worst 56.8 ps, 0 pins over 60 ps
+   clock drivers resized above 50 ps: 25
+
+Setup at SS is met after the tree for the first time (+6.3 ps, against
+-24.4 ps in lanes-3), which we attribute to the synthesis change. Hold
+repair at the same 5 ps margin inserted 6,944 buffers here against 12 in
+lanes-3, whose repair ended early with setup missed; the tile has 96,107
+cells after the tree.
+
+Global route
+------------
+
+The global router removed its first overflow in six extra passes and ended
+with none on any layer (two passes in lanes-3), with M6 at 37.1% and M2 at
+42.8% of their resources. On global-route parasitics, before repair:
+
+.. code-block:: text
+
+   global route: clk      SS  spread  54.9 ps, latency 373.3 to 428.2 ps
+   global route: clk      FF  spread  39.1 ps, latency 226.8 to 265.9 ps
+   global route: clock pin slew worst 66.8 ps, 15 pins over 60 ps
+
+The 15 pins lie on two lane-2 register-file word clocks and the reciprocal
+square root's hold clock (32 pins and 66.3 ps in lanes-3). At the end of
+the stage, after repair and with 54 scan inputs given a delay cell:
+
+.. code-block:: text
+
+   slack SS  clk       setup 15.3 ps  hold -5.7 ps
+   slack SS  fab_clk   setup 157.4 ps  hold 2.8 ps
+   slack FF  clk       setup 279.4 ps  hold -17.3 ps
+   slack FF  fab_clk   setup 333.8 ps  hold -9.1 ps
+
+Setup is met on global routes with its 15 ps margin (-39.6 ps in lanes-3).
+Hold is left to the ECO stage, as global-route hold repair stays off.
