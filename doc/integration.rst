@@ -11,14 +11,10 @@ stages on the fabric clock.
 
 The tile is not signed off. The present floorplan is that of commit 38e5752
 and later, with the bank columns in facing pairs and the read lanes beside
-the banks. The figures below come from run lanes-2, which reached global
-route, and from run release-5 on the earlier star floorplan, each marked as
-such. Run lanes-3 has since routed and signed off the present floorplan, and
-its figures, which the README's targets table carries, replace them where
-they differ: ``clk`` skew 79.5 ps at SS, 58.4 ps at TT and 47.8 ps at FF
-routed, IR drop 1.94% on VDD and 2.12% on VSS, 41.3 mW on the workload, and
-eight scan chains of 2,522 flops. Where no run gives a figure we say that it
-is not yet measured.
+the banks. Run lanes-3 routed the present floorplan to the end of the
+router's schedule and ran the sign-off command and the project's own checks
+on its final database. The figures below come from that run, each marked as
+such.
 
 Pin map
 -------
@@ -180,21 +176,18 @@ timed at SS 0.63 V 100 C and hold at SS and FF.
    * - figure
      - value
      - run
-   * - setup slack at SS after the tree, ``clk``, ``ctl_clk``, ``fab_clk``
-     - -24.4 ps, +505.4 ps, +166.6 ps
-     - lanes-2
-   * - hold slack at SS and FF after the tree
-     - +10.5 ps, +0.1 ps
-     - lanes-2
-   * - ``clk`` spread at SS and FF on global-route parasitics (80 ps allowed)
-     - 61.4 ps, 46.1 ps
-     - lanes-2
-   * - clock pins over 60 ps of slew on global-route parasitics
-     - 32, worst 66.3 ps
-     - lanes-2
-   * - routed ``clk`` skew at SS, star floorplan
-     - 355.5 ps
-     - release-5
+   * - routed setup slack at SS, ``clk``, ``ctl_clk``, ``fab_clk``
+     - -75.9 ps, +494.6 ps, +143.2 ps
+     - sign-off ``slack`` of lanes-3
+   * - routed hold slack in func mode at SS and FF, worst of the three clocks
+     - -6.4 ps, -13.1 ps
+     - sign-off ``slack`` of lanes-3
+   * - routed ``clk`` skew at SS, TT and FF (80 ps allowed)
+     - 79.5 ps, 58.4 ps, 47.8 ps
+     - core skew script of lanes-3
+   * - routed clock pins over 60 ps of slew at TT
+     - 4, worst 64.9 ps
+     - sign-off ``clocks`` of lanes-3
 
 Resets
 ------
@@ -339,12 +332,14 @@ timed in both modes (the sign-off configuration).
 
 The chip must count its side of each budget from the same point, which
 is the clock's arrival at the tile's pin plus the tile's insertion delay to
-its port registers. That delay is not yet measured on the present
-floorplan. It will be in the clock tree arcs of the hand-off views'
-Liberty models. The sign-off
-command also holds the port registers of each clock close to their mean
-arrival (55.6 ps for ``clk``), and on the routed tile of release-5 one of
-271 port registers missed that with 57.5 ps.
+its port registers. On lanes-3's routed tile the sign-off command measured
+that delay, as the mean arrival at the port registers, at 452 ps for
+``clk``, 422 ps for ``ctl_clk`` and 290 ps for ``fab_clk`` at SS, and at
+275, 253 and 178 ps at FF. It will be in the clock tree arcs of the
+hand-off views' Liberty models. The sign-off command also holds the port
+registers of each clock close to their mean arrival (55.6 ps for ``clk``).
+On the routed tile of lanes-3 none of the 271 port registers of ``clk``
+missed that, and the farthest lay 21.5 ps from the mean at SS.
 
 Fabric pass-through
 -------------------
@@ -378,9 +373,10 @@ The neighbour may assume the following.
 * While ``scan_en`` is high the stage registers shift scan data, because
   they are part of two chains, and ``fab_out`` then carries that data.
 
-On the present floorplan ``fab_clk`` meets setup with +166.6 ps at SS after
-the tree (run lanes-2). Its insertion delay and its timing on routed
-parasitics are not yet measured.
+On lanes-3's routed tile ``fab_clk`` meets setup with +143.2 ps at SS, the
+worst path running from stage 2 to ``fab_out``. It misses hold by 6.4 ps at
+SS and 13.1 ps at FF from ``fab_in[226]`` into stage 1. Its insertion delay
+is given under Port budgets.
 
 Reserved tracks
 ---------------
@@ -412,19 +408,18 @@ The rules stage takes these tracks out of the routing grid, which the router
 and the pin placer keep to. The power grid centres its straps and via
 landings between them (see Power). The conformance report on the routed
 database checks that no supply shape, via landing, router patch, pin or
-signal wire overlaps a reserved track's wire width. On release-5's final
-database this passed, with no signal net among 160,061 shapes on M6 and M7
-on a reserved track (star floorplan). The present floorplan has not yet been
-routed.
+signal wire overlaps a reserved track's wire width. On lanes-3's final
+database this passed, with no signal net among 80,624 shapes on M6 and M7,
+none of 9,912 supply shapes and via landings and none of 665 pin shapes on a
+reserved track.
 
-Note that the abstract of the hand-off views does not yet show these tracks
-as free. On release-5's views its obstructions covered 159,137 of the
-203,683 um of reserved M6 track (78.3%) and 64,960 of the 203,663 um on M7
-(31.9%) where the tile has no shape, because the abstract writer bloats each
-shape by ten pitches by default. An abstract written without bloat passes
-that check but is 189 MB against 4.7 MB (Verification, Hand-off views).
-Until this is fixed the chip router cannot use the reserved tracks through
-the abstract.
+The abstract of the hand-off views shows these tracks as free. The abstract
+writer bloats each shape by ten pitches, which would cover most of them, so
+the flow replaces its M6 and M7 obstructions by the tile's own shapes,
+merged along each track and kept clear of the reserved tracks. On lanes-3's
+views the obstructions covered 15.2% of M6 and 2.6% of M7 and none of the
+203,683 um of reserved M6 track or the 203,663 um on M7, and the abstract
+was 6.2 MB.
 
 Power
 -----
@@ -465,8 +460,8 @@ between them. The stack from M5 to M8 is one cut tall for the same reason.
      - VDD at x = 12.5 + 25 n um (13 straps), VSS at x = 25 + 25 n um (12
        straps), the tile's supply pins
 
-The strap counts are those of the conformance report on release-5's final
-database, whose die and grid are those of the present floorplan.
+The strap counts are those of the conformance report on lanes-3's final
+database.
 
 The chip's bump map is not known yet, so we feed the sign-off IR analysis
 of each rail at assumed bump sites on a 50 um pitch, each on 16 um of an M9
@@ -501,22 +496,20 @@ adds to it and must be budgeted on top.
      - value
      - run
    * - static drop, VDD (2.5% allowed)
-     - 1.97%, worst 0.686 V
-     - sign-off ``ir`` of release-5, star floorplan
+     - 1.94%, 13.6 mV
+     - sign-off ``ir`` of lanes-3
    * - static drop, VSS (2.5% allowed)
-     - 1.93%
-     - sign-off ``ir`` on release-5's database with the VSS sites on VSS
-       straps (sign-off configuration of commit 1ca5230)
+     - 2.12%, 14.9 mV
+     - sign-off ``ir`` of lanes-3
    * - power
-     - 40.95 mW
-     - sign-off ``power`` of release-5, star floorplan
+     - 41.3 mW
+     - sign-off ``power`` of lanes-3
    * - macros in the IR analysis
      - 17.2 mW
      - the locked limits
 
 All four figures are estimates, because they rest on the macro figures and
-on the macros' typical-only Liberty. Neither drop nor power is yet measured
-on the present floorplan.
+on the macros' typical-only Liberty.
 
 Macros
 ------
@@ -596,14 +589,13 @@ flop's clock net.
      - 8, equal to within one flop
      - the stitching stage
    * - chain length
-     - 2,491 flops each, 19,928 in all, flushed in 2,748 shift cycles
-     - release-5, frozen RTL, star floorplan
+     - 2,523 flops in chains 0 and 1 and 2,522 in the other six, 20,178 in
+       all, flushed in 2,780 shift cycles
+     - lanes-3
    * - lockup latches
-     - 3, in chains 1 and 6 into ``fab_clk`` and in chain 3 into ``ctl_clk``
-     - scan-stitch-1
-   * - chain lengths and lockups of the present netlist
-     - not yet measured
-     -
+     - 3, in chains 2 and 6 into ``fab_clk`` and in chain 4 from ``ctl_clk``
+       into ``clk``
+     - lanes-3
 
 Shift runs at 100 MHz with the three clocks at 10 ns in phase, ``scan_en``
 high and both resets held high (the shift constraints). The scan ports are
@@ -619,13 +611,13 @@ switching, which should happen only while the clocks are stopped.
 
 Each scan flop shifts through its inverting output and the lockup latches
 do not invert. A chain of odd length delivers its data inverted, and one of
-even length does not. The chains of release-5 had 2,491 flops, and all
-eight inverted.
+even length does not. On lanes-3 chains 0 and 1 delivered their data
+inverted and the other six did not.
 
 In func mode ``scan_in`` is not used and ``scan_out`` is not read, and the func
 constraints only bound them by 1 ns with no hold check. The RTL ties
 ``scan_out`` low, and the stitched netlist drives it from the last flop of its
-chain. The scan shift simulation flushed all eight chains of release-5's final
+chain. The scan shift simulation flushed all eight chains of lanes-3's final
 database. Capture patterns and ATPG are not part of the deliverables, and we
 have not run them.
 
@@ -638,10 +630,11 @@ netlist, SPEF and SDC of the routed tile. The chip reads a corner's early
 model with ``read_liberty -min`` and its late model with ``-max``, and
 derates the tile like any other cell, 5% on its delay arcs. The models'
 setup, hold and clock tree values already carry the tile's own derates, so
-the chip must not derate the tile's checks (``-cell_check``). The views were last built from release-5's database on the star
-floorplan, and none exists for the present floorplan yet. On those views the
-pins, the outline and the netlist matched the layout, and the abstract
-failed on the reserved tracks (see Reserved tracks). On lanes-3's routed
+the chip must not derate the tile's checks (``-cell_check``). Run lanes-3
+built the views from its final database. On those views the pins, the
+outline and the netlist matched the layout, and the abstract kept the
+reserved tracks open but left a few of the tile's M6 and M7 shapes outside
+its obstructions (see Open and waived items). On lanes-3's routed
 database the abstract and the Liberty models written by the present scripts
 pass their checks, the models within 1 ps of flat timing at every corner.
 
@@ -658,59 +651,65 @@ pending list. When these notes were written they held the items below.
      - figure
      - run
    * - sign-off
-     - SIGNOFF FAIL, 17 checks passed and 11 failed, with no sign-off run on
-       the present floorplan yet
-     - release-5
+     - SIGNOFF FAIL, 21 checks passed, ``rtl``, ``routing``, ``drc``,
+       ``lvs`` and ``clocks`` failed and ``slack`` and ``electrical`` open.
+       ``routing``, ``drc`` and ``lvs`` failed only on pending rows under
+       which nothing fails any more
+     - lanes-3
    * - detailed route
-     - 59,591 violations after the first pass, mostly end-of-line keep-out
-       and shorts on M2 (91,472 on the star floorplan), with the router's
-       full schedule not yet run to its end
-     - lanes-2, release-5
+     - no violation and no unrouted net after the router's full schedule,
+       which ended after its tenth pass (59,591 violations after the first)
+     - lanes-3
    * - setup
-     - -24.4 ps at SS after the tree and -39.6 ps on global-route parasitics,
-       -97.1 ps routed on the star floorplan
-     - lanes-2, release-5
+     - -75.9 ps at SS routed, 33 endpoints, 19 of them from a lane's operand
+       select into the store's write data
+     - lanes-3
    * - hold
-     - -9.0 ps at FF on global-route parasitics, -224.2 ps at SS and
-       -249.3 ps at FF routed on the star floorplan, with hold repair on
-       global-route parasitics off because it added buffers without end at
+     - -6.4 ps at SS, -8.8 ps at TT and -13.1 ps at FF routed in func mode
+       (225 endpoints at FF), worst at ``fab_in[226]``, and -44.2 ps at SS in
+       shift mode from ``scan_in[5]``, with the ECO stage off and hold repair
+       on global-route parasitics off because it added buffers without end at
        one scan input (run lanes-1)
-     - lanes-2, release-5
+     - lanes-3
    * - core skew
-     - 61.4 ps at SS on global-route parasitics, 355.5 ps routed on the star
-       floorplan
-     - lanes-2, release-5
+     - 79.5 ps at SS routed, 80 ps allowed, passed
+     - lanes-3
    * - clock slew
-     - 32 clock pins over 60 ps, worst 66.3 ps, on global-route parasitics,
-       and 111 pins, worst 499.3 ps at TT, routed on the star floorplan
-     - lanes-2, release-5
+     - 4 clock pins over 60 ps at TT routed, worst 64.9 ps in lane 0's
+       register file
+     - lanes-3
    * - port register skew
-     - 57.5 ps at SS for ``u_prs_egress.rd_sel[3]``, 55.6 ps allowed
-     - release-5
+     - passed, worst 21.5 ps at SS for ``u_prs_egress.prs_data[68]``,
+       55.6 ps allowed
+     - lanes-3
    * - slew
-     - 1,468 pins over the limit at SS, not traced
-     - release-5
+     - 115 pins over 320 ps at SS and 33 at TT and FF, worst 7.476 ns on the
+       constant net that one tie cell drives to 272 loads (1.38 pF)
+     - lanes-3
    * - clock trunks below M5
-     - 424 trunk nets with 933.7 um of wire below M5 beyond pin access,
-       where the router takes M4 near clock gates
-     - release-5
+     - 426 of 1,266 trunk nets with 2,374.89 um of wire and 2,193 via
+       landings below M5 beyond pin access, not traced
+     - lanes-3
    * - LVS, DRC and routing rules
-     - 2,270 shorts, VDD to VSS among them, 39 of 43 routing rule items and
-       20 of 23 DRC rule groups, from the router's unresolved violations and
-       around the global router's overflow column of the star floorplan
-     - release-5
+     - passed, with no short or open, no routing rule item and no DRC marker
+       beyond the 15 rule classes that stock blocks break too (51,762
+       markers in those, on 113 of the 561 windows)
+     - lanes-3
    * - comparison with the RTL
-     - 6,500 registers' next states and 9 macro inputs differed from the RTL.
-       Synthesis had re-encoded ``u_chan_seq``'s state and now keeps all
-       encodings, which is not yet judged on a final netlist
-     - release-5
+     - 7 of 20,199 registers' next states differ from the RTL
+       (``u_chan_seq.converged[0]`` and ``[2]``, ``failed[0]`` and ``[2]``,
+       ``u_chan_store.converged`` and two more), and 6 RTL registers of
+       ``u_cond_unit.u_rsqrt.partial_sum`` have no partner, not traced.
+       All 2,608 macro inputs are equal
+     - lanes-3
    * - abstract
-     - obstructions over 78.3% of the reserved M6 track length
-     - release-5's views
+     - 0.148 um2 of the tile's M6 shapes and 0.001 um2 of M7 outside the
+       obstructions, none of the reserved track length covered
+     - lanes-3's views
    * - cell count
-     - 82,265 cells at synthesis against the requirements' about 48,000,
+     - 82,245 cells at synthesis against the requirements' about 48,000,
        which the specification explains (Sizes) and now plans
-     - lanes-1
+     - lanes-3
 
 .. list-table:: Allowances and timing exceptions
    :header-rows: 1
