@@ -89,3 +89,33 @@ the stage, after repair and with 54 scan inputs given a delay cell:
 
 Setup is met on global routes with its 15 ps margin (-39.6 ps in lanes-3).
 Hold is left to the ECO stage, as global-route hold repair stays off.
+
+Detailed route
+--------------
+
+The router's full schedule on 8 threads started at 16:20 and counted, pass
+by pass:
+
+.. code-block:: text
+
+   59,205  13,943  12,624  797  148  51  31  25  25
+
+against 59,591 to 0 in ten passes in lanes-3. The 25 left after the eighth
+and ninth passes are 11 shorts, 12 metal spacing and 2 end-of-line
+markers, 20 of them in one spot at x = 89 um, y = 12 to 15 um, on M4 and
+M6 beside a compliance bank's pins at the south edge, where signal wires
+meet the VDD straps. The route was still running when this record was
+written.
+
+What was not done
+-----------------
+
+* The ECO stage, the final database, the views and sign-off of this run.
+* The stage scripts are read by OpenROAD as the session goes, so a script
+  edited while its stage runs can change that run. No script of a running
+  stage was edited in this run; a Liberty view session on lanes-3's
+  database was run again after such an edit.
+* The lane controller's one-bit unpacked arrays ``pipe_valid`` and
+  ``pipe_rcp`` are named by synthesis from their last element, as
+  ``converged`` was. The register comparison pairs them correctly, since
+  their elements are alike, but packing them would remove the risk.
