@@ -139,10 +139,10 @@ that decided something has its own record beside this file.
      - not ended
      - not read
    * - lanes-4
-     - tie fan-out, scan-input hold budget, clock-driver sizing, dc2 -l and the RTL register fixes; global route, detailed route started
-     - +15.3 (global-route parasitics)
-     - 0
-     - -17.3 (FF, global-route parasitics)
+     - tie fan-out, scan-input hold budget, clock-driver sizing, dc2 -l and the RTL register fixes; detailed route to the end of the schedule, ECO started
+     - -17.6 (routed, extracted)
+     - -19.9
+     - -20.5 (FF, routed)
      - 0 (six extra passes)
-     - see the record
+     - 0 after 20 passes
      - not read

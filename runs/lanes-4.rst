@@ -93,24 +93,58 @@ Hold is left to the ECO stage, as global-route hold repair stays off.
 Detailed route
 --------------
 
-The router's full schedule on 8 threads started at 16:20 and counted, pass
-by pass:
+The router's full schedule on 8 threads counted, pass by pass:
 
 .. code-block:: text
 
-   59,205  13,943  12,624  797  148  51  31  25  25
+   59,205  13,943  12,624  797  148  51  31  25  25  11
+   11  3  3  2  2  2  1  1  1  0
 
-against 59,591 to 0 in ten passes in lanes-3. The 25 left after the eighth
-and ninth passes are 11 shorts, 12 metal spacing and 2 end-of-line
-markers, 20 of them in one spot at x = 89 um, y = 12 to 15 um, on M4 and
-M6 beside a compliance bank's pins at the south edge, where signal wires
-meet the VDD straps. The route was still running when this record was
-written.
+and ended with no violation after 20 passes in 1 h 57 min (21.7 GB at its
+peak), with 1,296,840 um of wire and 1,414,946 vias. Lanes-3 took ten
+passes. The 25 markers of the eighth and ninth passes were 11 shorts, 12
+metal spacing and 2 end-of-line markers, 20 of them in one spot at
+x = 89 um, y = 12 to 15 um, on M4 and M6 beside a compliance bank's pins
+at the south edge, where signal wires met the VDD straps. The router
+cleared them in the later passes.
+
+Routed timing
+-------------
+
+The ECO stage reads the routed tile with the kit's extraction, in a session
+of its own, before any repair:
+
+.. code-block:: text
+
+   routed: SS setup worst -17.6 ps
+   routed: SS hold worst -18.0 ps
+   routed: FF hold worst -20.5 ps
+   tns max -19.9
+   routed: 71 slew and 0 capacitance violations
+   _135506_/Y                            320.00  364.81  -44.81 (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed, own extraction
+     - lanes-3
+     - lanes-4
+   * - setup at SS, worst and total
+     - -75.9 ps, -665 ps
+     - -17.6 ps, -19.9 ps
+   * - hold at SS and FF
+     - -60.3 ps and -43.1 ps (with the scan inputs' budget, see eco-1)
+     - -18.0 ps and -20.5 ps
+   * - pins over the slew limit, worst slew
+     - 115, 7.476 ns
+     - 71, 364.8 ps
+
+The ECO stage on this database was running when this record was written.
 
 What was not done
 -----------------
 
-* The ECO stage, the final database, the views and sign-off of this run.
+* The end of the ECO stage, the final database, the views and sign-off of this run.
 * The stage scripts are read by OpenROAD as the session goes, so a script
   edited while its stage runs can change that run. No script of a running
   stage was edited in this run; a Liberty view session on lanes-3's
