@@ -4,10 +4,10 @@ eco-1: the ECO stage on the routed database of lanes-3
 The ECO stage was off in lanes-3, because the global router in its session
 restored its routes from the global-route stage's guides, which miss the
 pins of new cells, and repair then stopped at RSZ-0074. These trials ran the
-reworked stage (``flow/eco.tcl``) on the routed database and extraction of
-lanes-3, in a build folder of their own and on 6 threads, at the commits of
-this session before c0d17f6 and e214358. The database holds the lanes-3
-netlist, not the synthesis and flow changes of lanes-4.
+reworked stage (``flow/eco.tcl`` of commits c0d17f6 and e214358) on the
+routed database and extraction of lanes-3, in a build folder of their own
+and on 4 to 6 threads. The database holds the lanes-3 netlist, not the
+synthesis and flow changes of lanes-4, whose own ECO is in its record.
 
 Repair
 ------
@@ -45,7 +45,7 @@ resized 38, nine clock drivers among them; legalization with the unchanged
 cells locked moved no other cell. The slew misses left are the constant
 net that one tie cell drives to 272 loads, which repair does not split;
 lanes-4 splits it after placement. The incremental global route of the
-3,309 changed nets ended without overflow. The repaired figures are read on
+3,309 changed nets reported no congestion. The repaired figures are read on
 placement estimates for the changed nets, not on extracted wires.
 
 Route
@@ -70,3 +70,8 @@ cells within 1 um, in the row and the rows beside it) took 10,964 cells and
 19,438 nets, and the router's first pass had 51,567 violations at 80%, as
 many as a route from scratch. That trial was stopped and the neighbour
 distance is off (``eco_neighbour_um`` -1).
+
+A third trial, with the retries and without the neighbours, reached the
+route on 4 threads and was stopped there, at 18.6 GB, to leave memory for
+the detailed route of lanes-4. The retries have therefore not yet been
+seen to end a route on this database.

@@ -139,7 +139,27 @@ of its own, before any repair:
      - 115, 7.476 ns
      - 71, 364.8 ps
 
-The ECO stage on this database was running when this record was written.
+ECO stage
+---------
+
+The ECO stage (``make eco THREADS=8``) repaired the routed tile on its
+extraction, with placement estimates for the nets it changed:
+
+.. code-block:: text
+
+   eco_hold_pin: 156 scan inputs given a delay cell
+   [INFO RSZ-0032] Inserted 1269 hold buffers.
+   clock drivers resized above 56 ps: 6
+   repaired: SS setup worst 1.1 ps
+   repaired: SS hold worst 10.4 ps
+   repaired: FF hold worst 2.8 ps
+   repaired: 49 slew and 0 capacitance violations
+   eco: cells new 1439 resized 7 moved 0, 0 cells beside them, 2882 nets routed again
+
+Legalization moved no unchanged cell, and the incremental global route of
+the 2,882 changed nets reported no congestion. These figures are estimates
+for the changed nets; the router was still routing them when this record
+was written, so the repaired tile has no extracted figure yet.
 
 What was not done
 -----------------
