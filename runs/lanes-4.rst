@@ -158,8 +158,19 @@ extraction, with placement estimates for the nets it changed:
 
 Legalization moved no unchanged cell, and the incremental global route of
 the 2,882 changed nets reported no congestion. These figures are estimates
-for the changed nets; the router was still routing them when this record
-was written, so the repaired tile has no extracted figure yet.
+for the changed nets. The first route stopped at 90% of its first pass
+with
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin gen_lane\[1\].u_lane.u_rf.g_word\[62\].value\[2\]$_DFF_P_/SE does not have access point
+
+again a register-file flop's scan enable on an unchanged net, as in the
+trials of eco-1. The stage removed that net's wires and started its second
+route, which was still running when this record was written, so the
+repaired tile has no extracted figure yet. Every such stop costs most of a
+first pass (about 13 minutes here); a way to find these pins before the
+route is open.
 
 What was not done
 -----------------
