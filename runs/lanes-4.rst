@@ -167,8 +167,9 @@ with
 
 again a register-file flop's scan enable on an unchanged net, as in the
 trials of eco-1. The stage removed that net's wires and started its second
-route, which was still running when this record was written, so the
-repaired tile has no extracted figure yet. Every such stop costs most of a
+route, whose first pass ended without a stop and with 10,323 violations.
+It was in its second pass when this record was written, so the repaired
+tile has no extracted figure yet. Every such stop costs most of a
 first pass (about 13 minutes here); a way to find these pins before the
 route is open.
 
