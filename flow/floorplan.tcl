@@ -15,14 +15,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 
 # OUTLINE
 # Two to one, long axis west to east, on the row and site grid.
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $aspect_ratio / $site_width)}]
+lassign $core_size core_width core_height
+set core_height [expr {$row_height * round($core_height / $row_height)}]
+set core_width [expr {$site_width * round($core_width / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

@@ -48,6 +48,10 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 
 # FLOORPLAN
+# The core that the frozen netlist filled to 52% at the start, which every
+# later netlist keeps. Run lanes-4 sized its core from its own netlist, and
+# its die of 52,311 um2 broke the outline's 52,140.
+set core_size {316.44 158.22}
 set start_utilization 0.52
 set aspect_ratio 2.0
 set core_margin 2.16
