@@ -1,25 +1,17 @@
-source flow/settings.tcl
-source flow/corners.tcl
-load_stage_corners 11_route_detail {SS FF}
-source flow/rules.tcl
-source $platform_dir/setRC.tcl
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
-source flow/hold_pins.tcl
-set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock $clock_trunk_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set block [ord::get_db_block]
+# ROUNDS
+# Each round repairs the routed database of the stage before it (ECO_FROM)
+# on that database's extraction (ECO_SPEF) and writes the repaired
+# placement of its own stage (ECO_STAGE), whose nets are then routed by
+# eco_route.tcl.
+set eco_input $::env(ECO_FROM)
+set eco_stage $::env(ECO_STAGE)
+source flow/eco_session.tcl
 
 # With the ECO off, the routed database passes on unchanged.
 if {!$eco_repair} {
-    puts "eco: off, the routed database is written unchanged"
-    write_db $stage_dir/12_eco.odb
+    puts "eco: off, the routed database is passed on unchanged"
+    write_db $stage_dir/${eco_stage}_placed.odb
+    close [open $stage_dir/${eco_stage}_nets.txt w]
     exit
 }
 
@@ -31,21 +23,9 @@ if {!$eco_repair} {
 # lanes-3).
 estimate_parasitics -placement
 foreach corner {SS FF} {
-    read_spef -corner $corner $stage_dir/12_eco_before.spef
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-proc report_eco {label} {
-    foreach corner {SS FF} {
-        foreach side {max min} {
-            set paths [find_timing_paths -path_delay $side -corner $corner -sort_by_slack]
-            set slack [expr {[llength $paths] ? [format "%.1f" [expr {[[lindex $paths 0] slack] * 1e12}]] : "none"}]
-            puts "$label: $corner [expr {$side eq {max} ? {setup} : {hold}}] worst $slack ps"
-        }
-    }
-    report_tns -digits 1
-    puts "$label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-    report_check_types -max_slew -max_capacitance
-}
 report_eco "routed"
 
 # STATE BEFORE REPAIR
@@ -85,7 +65,7 @@ proc try_repair {label command} {
         puts "eco: $label stopped: $message"
     }
 }
-try_repair "slew repair" {repair_design -verbose}
+try_repair "slew repair" {repair_design -slew_margin $eco_slew_margin_pct -verbose}
 try_repair "setup repair" {repair_timing -setup -max_iterations 300 -verbose}
 delay_scan_inputs eco_hold_pin
 unset_dont_use [get_lib_cells HB*]
@@ -214,7 +194,7 @@ foreach kind [dict values $changed_cells] {
 }
 puts "eco: cells $kinds, [dict size $neighbours] cells beside them, [llength $rerouted] nets routed again"
 
-global_route -end_incremental -congestion_report_file $stage_dir/12_congestion.rpt \
+global_route -end_incremental -congestion_report_file $stage_dir/${eco_stage}_congestion.rpt \
     -congestion_iterations $congestion_passes
 
 # FILL
@@ -227,46 +207,9 @@ foreach vt $vt_flavours {
 filler_placement $fillers
 check_placement -verbose
 
-write_db $stage_dir/12_eco_placed.odb
+write_db $stage_dir/${eco_stage}_placed.odb
 
-# ROUTE
-# On a routed tile the router can stop with DRT-1231 at a pin of an
-# unchanged net beside the new cells, when it rips that net up (a register
-# file flop's scan enable, in a trial on run lanes-3). The nets of the pins
-# that it names lose their wires as well, and the route runs again.
-set drc_report $stage_dir/12_eco_drc.rpt
-set route_command [list detailed_route -output_drc $drc_report -droute_end_iter [expr {$droute_passes - 1}] -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-    set route_log $stage_dir/12_eco_route_$attempt.log
-    set failed [catch {tee -file $route_log $route_command} message]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read [open $route_log]]]
-    if {![llength $pins] || $attempt == $eco_route_attempts} {
-        error "eco route attempt $attempt: $message"
-    }
-    foreach {line pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco route attempt $attempt: $pin without access point, [$net getName] routed again"
-    }
-}
-set markers [regexp -all -line {^violation type} [read [open $drc_report]]]
-puts "eco route: $markers violations after $attempt attempts"
-
-write_db $stage_dir/12_eco.odb
-
-# TIMING ON THE NEW WIRES
-# Extracted once the database is written, since extraction reorders wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/12_eco_after.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $stage_dir/12_eco_after.spef
-}
-report_eco "after eco"
+# NETS TO ROUTE
+set nets [open $stage_dir/${eco_stage}_nets.txt w]
+puts $nets [join $rerouted \n]
+close $nets

@@ -239,13 +239,20 @@ set eco_hold_buffer_percent 2
 # run lanes-3 routed 19,438 nets again in place of 3,309, and the router's
 # first pass reached 51,567 violations, as many as a route from scratch.
 set eco_neighbour_um -1
-# Routes of the ECO, each after the nets of the pins that the last one
-# found without access point (DRT-1231) have lost their wires. The trial on
-# run lanes-3 met one such pin in each of its first two routes.
+# Route attempts of an ECO round, each in a session of its own, after the
+# nets of the pins that the earlier ones found without access point
+# (DRT-1231) have lost their wires. Runs eco-1 and lanes-4 met one such pin
+# in each of their first two attempts.
 set eco_route_attempts 8
 # Clock pin slew above which the pin's driver is resized, below the
 # specification's 60 ps for the extraction's differences.
 set eco_clock_slew_ps 56
+# Slew margin of the ECO's design repair, in percent of the limit. The
+# repair estimates a net from placement, and 51 pins stayed over the limit
+# after the ECO of run lanes-4, whose worst driver, a BUFx2 to four
+# state-bank write masks 125 um apart, read 364.8 ps extracted and 300.4 ps
+# on the estimate. The margin takes in that 18% difference.
+set eco_slew_margin_pct 20
 
 # FABRIC
 # Each fabric bit keeps one M6 track across the tile, south to north in bit

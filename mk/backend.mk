@@ -19,7 +19,7 @@ STREAM_GDS := $(foreach flavour,$(KIT_FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(flav
 
 cts: $(STAGES)/9_cts.odb
 route: $(STAGES)/11_route_detail.odb
-eco: $(STAGES)/12_eco.odb
+eco: $(STAGES)/13_eco.odb
 final: $(STAGES)/final.gds
 views: $(VIEWS)/hms_tile.gds $(VIEWS)/hms_tile.lef $(VIEWS)/hms_tile.v $(VIEWS)/hms_tile.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef \
@@ -41,15 +41,44 @@ $(STAGES)/11_route_detail.odb: $(STAGES)/11_route_detail.key $(STAGES)/10_route_
 	$(OPENROAD) flow/route_detail.tcl > $(STAGES)/11_route_detail.log 2>&1 || (tail -20 $(STAGES)/11_route_detail.log; exit 1)
 	$(KEEP_KEY)
 
-$(STAGES)/12_eco.key: flow/eco.tcl flow/extract.tcl flow/hold_pins.tcl $(RULES) $(CORNERS_TCL) $(SDC) $(STAGES)/11_route_detail.key
+# ECO ROUNDS
+# Two rounds, each on the extraction of the routed database before it; the
+# second reads the first's extraction after its route. A round's repair
+# (eco.tcl) writes the placement and the nets to route, and each route
+# attempt (eco_route.tcl) runs in a session of its own. An attempt that
+# stops at a pin without access point (DRT-1231) is followed by another,
+# up to eco_route_attempts (settings.tcl).
+ECO_ROUTE_ATTEMPTS := $(shell sed -n 's/^set eco_route_attempts //p' $(SETTINGS))
+
+# $(1) the stage, $(2) the stage before it, $(3) that stage's extraction
+define eco_round
+	ECO_FROM=$(2) ECO_STAGE=$(1) ECO_SPEF=$(3) $(OPENROAD) flow/eco.tcl > $(STAGES)/$(1).log 2>&1 \
+		|| (tail -20 $(STAGES)/$(1).log; exit 1)
+	rm -f $(STAGES)/$(1)_route_*.log
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	    log=$(STAGES)/$(1)_route_$$attempt.log; \
+	    ECO_STAGE=$(1) ECO_ATTEMPT=$$attempt $(OPENROAD) flow/eco_route.tcl > $$log 2>&1 && exit 0; \
+	    grep -q 'DRT-1231' $$log || { tail -20 $$log; exit 1; }; \
+	done; \
+	echo "$(1): $(ECO_ROUTE_ATTEMPTS) route attempts stopped at pins without access point"; exit 1
+endef
+
+$(STAGES)/12_eco.key: flow/eco.tcl flow/eco_route.tcl flow/eco_session.tcl flow/extract.tcl flow/hold_pins.tcl \
+	$(RULES) $(CORNERS_TCL) $(SDC) $(STAGES)/11_route_detail.key
 $(STAGES)/12_eco.odb: $(STAGES)/12_eco.key $(STAGES)/11_route_detail.odb
 	EXTRACT_STAGE=11_route_detail EXTRACT_SPEF=$(STAGES)/12_eco_before.spef $(OPENROAD) flow/extract.tcl \
 		> $(STAGES)/12_eco_extract.log 2>&1 || (tail -20 $(STAGES)/12_eco_extract.log; exit 1)
-	$(OPENROAD) flow/eco.tcl > $(STAGES)/12_eco.log 2>&1 || (tail -20 $(STAGES)/12_eco.log; exit 1)
+	$(call eco_round,12_eco,11_route_detail,$(STAGES)/12_eco_before.spef)
 	$(KEEP_KEY)
 
-$(STAGES)/final.key: flow/finish.tcl $(STAGES)/12_eco.key
-$(STAGES)/final.odb: $(STAGES)/final.key $(STAGES)/12_eco.odb
+$(STAGES)/13_eco.key: flow/eco.tcl flow/eco_route.tcl flow/eco_session.tcl flow/hold_pins.tcl \
+	$(RULES) $(CORNERS_TCL) $(SDC) $(STAGES)/12_eco.key
+$(STAGES)/13_eco.odb: $(STAGES)/13_eco.key $(STAGES)/12_eco.odb
+	$(call eco_round,13_eco,12_eco,$(STAGES)/12_eco_after.spef)
+	$(KEEP_KEY)
+
+$(STAGES)/final.key: flow/finish.tcl $(STAGES)/13_eco.key
+$(STAGES)/final.odb: $(STAGES)/final.key $(STAGES)/13_eco.odb
 	$(OPENROAD) flow/finish.tcl > $(STAGES)/final.log 2>&1 || (tail -20 $(STAGES)/final.log; exit 1)
 	$(KEEP_KEY)
 
