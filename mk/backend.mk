@@ -26,7 +26,7 @@ views: $(VIEWS)/hms_tile.gds $(VIEWS)/hms_tile.lef $(VIEWS)/hms_tile.v $(VIEWS)/
 	$(foreach side,$(VIEW_SIDES),$(VIEWS)/hms_tile_$(corner)_$(side).lib))
 
 # STAGES
-$(STAGES)/9_cts.key: flow/cts.tcl flow/hold_pins.tcl $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/8_place_detail.key
+$(STAGES)/9_cts.key: flow/cts.tcl flow/clock_trim.tcl flow/hold_pins.tcl $(RULES) $(CORNERS_TCL) $(STAGE_REPORT) $(SDC) $(STAGES)/8_place_detail.key
 $(STAGES)/9_cts.odb: $(STAGES)/9_cts.key $(STAGES)/8_place_detail.odb
 	$(OPENROAD) flow/cts.tcl > $(STAGES)/9_cts.log 2>&1 || (tail -20 $(STAGES)/9_cts.log; exit 1)
 	$(KEEP_KEY)
