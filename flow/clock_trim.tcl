@@ -2,7 +2,8 @@
 # Delay buffers at the input of each clk tree node whose whole fan-out comes
 # early, as many as fit below the latest sink, from the root down, until the
 # spread at SS is within the window. The buffers are named from the prefix,
-# and the refresh command estimates the clock nets again after each round.
+# and the refresh command places them and estimates the clock nets again
+# after each round.
 proc clock_input {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
@@ -92,7 +93,6 @@ proc trim_clock_spread {window rounds prefix refresh} {
         if {!$added} {
             break
         }
-        detailed_placement
         uplevel #0 $refresh
     }
     return $trim_buffers

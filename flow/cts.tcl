@@ -135,7 +135,10 @@ estimate_clock_parasitics
 # store's job gate at the late end, with 98% of the sinks within 50 ps.
 # Trimmed at the leaf drivers alone, the tree took 4,027 buffers.
 source flow/clock_trim.tcl
-set trim_buffers [trim_clock_spread $clock_trim_window_ps $clock_trim_rounds clk_trim estimate_clock_parasitics]
+set trim_buffers [trim_clock_spread $clock_trim_window_ps $clock_trim_rounds clk_trim {
+    detailed_placement
+    estimate_clock_parasitics
+}]
 puts "clk trim: $trim_buffers buffers"
 
 # CONTROL CLOCK DELAY
