@@ -57,6 +57,15 @@ foreach inst [$block getInsts] {
 # Global route follows the changes from here on.
 global_route -start_incremental
 
+# CLOCK SPREAD
+# Routing adds to the spread that the tree left on its clock routes (55.0 to
+# 81.7 ps at SS in run lanes-4), so the tree is trimmed again on the
+# extraction, in one round. Its buffers are legalized with the other new
+# cells below.
+source flow/clock_trim.tcl
+set trim_buffers [trim_clock_spread $eco_clock_trim_window_ps 1 clk_trim_$eco_stage {}]
+puts "eco clk trim: $trim_buffers buffers"
+
 # REPAIR
 # Slew and load first, then setup, then hold with the kit's hold cells.
 # Each repair that stops is reported and the stage goes on with the next.

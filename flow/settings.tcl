@@ -251,6 +251,9 @@ set eco_route_attempts 8
 # Clock pin slew above which the pin's driver is resized, below the
 # specification's 60 ps for the extraction's differences.
 set eco_clock_slew_ps 56
+# Window of the ECO's clock latency trim at SS, below the specification's
+# 80 ps of skew for what the ECO's route adds.
+set eco_clock_trim_window_ps 65
 # Slew margin of the ECO's design repair, in percent of the limit. The
 # repair estimates a net from placement, and 51 pins stayed over the limit
 # after the ECO of run lanes-4, whose worst driver, a BUFx2 to four
