@@ -173,19 +173,21 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - The tree is built against the resistance of the layers that its nets
        take and read on its own global routes before signal routing; the
        leaf nets no longer detour around an overflow.
-     - core skew script on the routed tile of run lanes-3: 79.5 ps at SS,
-       58.4 ps at TT and 47.8 ps at FF; clock pin slew and the trunk item
-       routed open
+     - core skew script on the final database of run lanes-4: 81.7 ps at
+       SS, 59.2 ps at TT and 48.5 ps at FF (79.5, 58.4 and 47.8 ps in
+       lanes-3); clock pin slew (6 pins over 60 ps at TT), skew at SS and
+       the trunk item open
    * - P4
      - One detailed-route pass left 91,472 violations, which became 2,270
        shorts in the GDS.
      - high
      - The router runs its full schedule on a global route without overflow,
        with the count after each pass in the run record.
-     - run lanes-3: the full schedule ended after ten passes with no
-       violation (59,591 after the first); sign-off ``lvs``, ``drc`` and
-       ``routing`` found no short, no marker beyond the stock classes and
-       no routing rule item
+     - runs lanes-3 and lanes-4: the full schedule ended after ten and 20
+       passes with no violation (59,591 and 59,205 after the first);
+       sign-off ``lvs``, ``drc`` and ``routing`` found no short, no marker
+       beyond the stock classes and no routing rule item on both, lanes-4
+       after its ECO
    * - P5
      - Func mode timed the scan lockup latches into the fabric stages at
        -410.9 ps, since the func SDC left the fabric clock's relation to the
@@ -199,7 +201,8 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        release-5's database: the bounded paths meet their bound, worst
        +0.728 ns at ``scan_out[1]``; full sign-off of run lanes-3, where
        ``constrained``, ``exceptions`` and ``sdc`` pass and no lockup path
-       misses (hold repair on the routed tile is still open)
+       misses; full sign-off of run lanes-4, where hold is met in both
+       modes (worst +1.6 ps at FF)
    * - P6
      - The host port's crossing entries matched nothing, since ``clk`` and
        ``ctl_clk`` are declared related, and two constant AXI response bits
@@ -236,7 +239,10 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - run lanes-1 (rtl), ``signoff run --only ir`` on release-5's database;
        ``signoff run --only rtl`` with the new RTL against the lanes-3
        netlist (only the six renamed registers differ, every register
-       partnered); the sign-off of lanes-4 is still to run
+       partnered); full sign-off of run lanes-4, where ``rtl`` proves 20,194
+       of 20,195 registers' next states equal (the last, a result-store lane
+       register, rests on 20,000 random cycles with no difference), and
+       ``ir`` reads 2.43% on VDD and 2.17% on VSS
    * - L1
      - With the read data of the 20 banks in full at the front end, no
        arrangement of the banks kept the field's cut budget under half of

@@ -139,10 +139,10 @@ that decided something has its own record beside this file.
      - not ended
      - not read
    * - lanes-4
-     - tie fan-out, scan-input hold budget, clock-driver sizing, dc2 -l and the RTL register fixes; detailed route to the end of the schedule, ECO started
-     - -17.6 (routed, extracted)
-     - -19.9
-     - -20.5 (FF, routed)
+     - tie fan-out, scan-input hold budget, clock-driver sizing, dc2 -l and the RTL register fixes; detailed route to the end of the schedule, one ECO round, sign-off (FAIL: setup, slew, clock slew, die area; skew at SS)
+     - -5.3 (sign-off; -17.6 routed before the ECO)
+     - -5.3
+     - +1.6 (FF, sign-off)
      - 0 (six extra passes)
-     - 0 after 20 passes
-     - not read
+     - 0 after 20 passes; ECO route passed sign-off ``routing``, ``drc`` and ``lvs``
+     - 16,423 (sign-off cell area)

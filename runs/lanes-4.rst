@@ -59,9 +59,11 @@ cells' fan-out into 368 TIEHI and 32 TIELO cells. The tree stage:
 
 Setup at SS is met after the tree for the first time (+6.3 ps, against
 -24.4 ps in lanes-3), which we attribute to the synthesis change. Hold
-repair at the same 5 ps margin inserted 6,944 buffers here against 12 in
-lanes-3, whose repair ended early with setup missed; the tile has 96,107
-cells after the tree.
+repair at the same 5 ps margin inserted 6,944 buffers in one pass. The
+12 that lanes-3's log reports (RSZ-0032) count only the last of its
+repair's passes: the log's buffer column starts again from zero 13 times,
+and its passes add up to 6,401 buffers, 2.4% of area against 2.6% here.
+The tile has 96,107 cells after the tree.
 
 Global route
 ------------
@@ -158,25 +160,143 @@ extraction, with placement estimates for the nets it changed:
 
 Legalization moved no unchanged cell, and the incremental global route of
 the 2,882 changed nets reported no congestion. These figures are estimates
-for the changed nets. The first route stopped at 90% of its first pass
-with
+for the changed nets. The session ended at the stop between sessions, in
+its second route; the next session ran ``make eco THREADS=8`` again from
+the routed database (20:00 to 21:36), which repeated the repair to the
+figure above and stopped at the same pin:
 
 .. code-block:: text
 
-   [ERROR DRT-1231] Pin gen_lane\[1\].u_lane.u_rf.g_word\[62\].value\[2\]$_DFF_P_/SE does not have access point
+   eco route attempt 1: gen_lane\[1\].u_lane.u_rf.g_word\[62\].value\[2\]$_DFF_P_/SE without access point, net17557 routed again
+   eco route attempt 2: gen_lane\[0\].u_lane.u_rf.g_word\[18\].value\[21\]$_DFF_P_/SI without access point, net18570 routed again
+   eco route: 4886 violations after 3 attempts
 
-again a register-file flop's scan enable on an unchanged net, as in the
-trials of eco-1. The stage removed that net's wires and started its second
-route, whose first pass ended without a stop and with 10,323 violations.
-It was in its second pass when this record was written, so the repaired
-tile has no extracted figure yet. Every such stop costs most of a
-first pass (about 13 minutes here); a way to find these pins before the
-route is open.
+Both pins are register-file flops' scan pins on unchanged nets, in rows
+beside new hold cells. The first attempt stopped in its first pass, the
+second in its third pass (10,323 and 5,072 violations after its first
+two), and the third ran the router's 64 passes:
+
+.. code-block:: text
+
+   10,856  5,601  5,347  4,943  4,898  4,892  4,892  4,890  4,890  4,890
+   4,886 from the eleventh pass to the 64th
+
+The count stalled from the eleventh pass, and 4,886 is also the count at
+which the second attempt stopped. ``drt::check_drc`` in a new session
+(``-output_file``, 8 threads) reads 667 violations on the written ECO
+database and 689 on the routed database of the detailed-route stage,
+whose router had reported none; the two lists hold the same classes
+(end-of-line keep-out on M2 to M5, corner and metal spacing on M2 and
+M3) and nets. Of the 4,886, about 4,200 are not in the written database,
+which points to state that the stopped attempts left in the router's
+session; the ECO database is then no worse than the routed one by this
+check, and sign-off's ``routing``, ``drc`` and ``lvs`` judge it. A route
+attempt in a session of its own would count only what is written.
+
+On the ECO's own extraction after its route:
+
+.. code-block:: text
+
+   after eco: SS setup worst -5.3 ps
+   after eco: SS hold worst 9.5 ps
+   after eco: FF hold worst 1.6 ps
+   tns max -5.3
+   after eco: 51 slew and 0 capacitance violations
+
+Setup at SS went from -17.6 to -5.3 ps (one endpoint, TNS -5.3 ps) and
+hold is met at both corners, but slew stays over the limit at 51 pins.
+Design repair in the ECO estimates each net from placement: the worst, a
+BUFx2 that drives one write-mask bit to four state banks 125 um apart,
+reads 364.8 ps on the extraction and 300.4 ps on the estimate, so repair
+took it as met. A session on the routed database with a 20% slew margin
+on repair inserted 89 buffers in 72 nets, yet the session's report still
+read 50 pins over, the worst unchanged at 364.8 ps; why is not traced,
+and the margin's effect needs a route.
+
+Sign-off
+--------
+
+``make -j3 views THREADS=8`` and ``make signoff THREADS=8 SIGNOFF_FLAGS="-j
+12 --record"`` ran on the ECO database (21:50 to 23:13), flow of commit
+3624449:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hms_tile (not signed off): 23 passed; failed: rtl, slack, goals; open: clocks, electrical
+   fail setup/func/SS: -0.005334 ns, gen_lane[0].u_lane.select_a[13]$_DFF_P_/QN to u_chan_store.st_wr_data[57]$_DFF_P_/D; 1 of 42729 endpoints miss
+   fail slew/func/SS: 51 pins over; worst _135506_/Y 0.3648 ns (at most 0.32)
+   fail slew/func/TT: 79.858 ps (at most 60), gen_lane[2].u_lane.u_rf.g_word[63].value[21]$_DFF_P_/CLK; 6 of 20181 pins over
+   fail die_area_um2: 52311 (at most 52140)
+   FAIL clk SS: skew 81.7 ps over 19604 sinks (32 macro pins), latency 398.9 to 480.6 ps, at most 80 ps
+
+``rtl`` and ``slack`` failed only on pending rows under which nothing
+failed any more (the register comparison, and hold, worst +1.6 ps at FF),
+and those rows are removed. ``lvs``, ``drc`` and ``routing`` passed on the
+ECO's route, ``ir`` read 2.43% on VDD and 2.17% on VSS, ``power`` 40.96 mW,
+and the project's scan shift, reset simulation, fabric crossing, abstract,
+netlist and Liberty view checks passed. Skew passed at TT (59.2 ps) and
+FF (48.5 ps). The floorplan had sized the core from this run's netlist,
+which gave a die of 321.30 by 162.81 um; the flow now keeps the frozen
+netlist's core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off
+     - lanes-3
+     - lanes-4
+   * - setup at SS, worst and total
+     - -75.9 ps, -665 ps
+     - -5.3 ps, -5.3 ps
+   * - hold, worst
+     - -44.2 ps
+     - +1.6 ps
+   * - pins over the slew limit at SS
+     - 115
+     - 51
+   * - clock pins over 60 ps at TT
+     - 4
+     - 6
+   * - core skew at SS
+     - 79.5 ps
+     - 81.7 ps
+
+Clock trunk layers
+------------------
+
+The conformance report on the routed database (``make conformance
+DB=build/flow/11_route_detail.odb``) finds 339 of 1,251 clock trunk nets
+with 1,148.04 um of wire and 1,414 via landings below M5 beyond pin access
+(426 nets and 2,374.89 um in lanes-3). A copy of the report's trunk item
+that lists every such shape, run on the same database, gives 998.9 um of
+it on M4, 106.2 um on M3 and 43.0 um on M2; 888 wire shapes, the longest
+29.3 um on M4. 276 of the 339 nets are the register files' word clocks:
+the net from a word's clock gate to its subtree's first buffer and the net
+from that buffer to the leaf buffers. M6 is the only west-east layer among
+M5 to M7, and it also carries the fabric and a quarter of reserved tracks.
+
+Two sessions on the same databases, which wrote nothing to the build:
+
+* The global-route stage run again to its end with a count of trunk nets
+  whose guides below M5 hold no pin of the net: 65 nets (328 guides,
+  600.8 um) after the first global route, and the same 65 after design
+  repair, timing repair and the scan-input delay cells. The low guides
+  come from the router's first route, not from the repairs; the other 274
+  nets leave their guides in the detailed router.
+* The tree stage up to the tree, once as in the flow and once with sink
+  clusters of 40 over 60 um: the register-file word trees keep their 576
+  trunk nets and 27,828 um of trunk half-perimeter (48 um a net, since a
+  word's 32 flops lie along the lane's bit slices), while clock pin slew
+  rose from 52.4 ps worst to 248 pins over 60 ps. Larger clusters are no
+  cure.
+
+The trunk item stays open; the next step is to route the word clocks'
+trunks before the signals, or to hold the register-file words' flops
+closer together.
 
 What was not done
 -----------------
 
-* The end of the ECO stage, the final database, the views and sign-off of this run.
 * The stage scripts are read by OpenROAD as the session goes, so a script
   edited while its stage runs can change that run. No script of a running
   stage was edited in this run; a Liberty view session on lanes-3's
