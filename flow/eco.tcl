@@ -86,6 +86,63 @@ delay_scan_inputs eco_hold_pin_left
 # A cell resized outside repair stops any later repair at EST-0104, so the
 # clock drivers come last.
 resize_clock_drivers $eco_clock_slew_ps
+
+# SLEW DRIVERS
+# Design repair judges a net by its placement estimate, and even with its
+# margin it left 50 pins over the slew limit on the extraction of run
+# lanes-4, most on BUFx2 cells that drive a write-mask bit to four state
+# banks 125 um apart (365 ps extracted, 300 ps estimated). The driver of
+# each such pin takes the smallest cell of its family and threshold flavour
+# with twice its drive, or the largest there is.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+proc drive_strength {master} {
+    regexp {x(p?)([0-9]+)f?_ASAP7} $master -> point digits
+    return [expr {$point eq "p" ? "0.$digits" : $digits}]
+}
+set slew_drivers {}
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set slew_drivers [[$iterm getInst] getName] 1
+        }
+    }
+}
+set slew_resized 0
+foreach name [dict keys $slew_drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(\w+?)x(p?[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> family drive flavour]} {
+        continue
+    }
+    set current [drive_strength $master]
+    set stronger {}
+    foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
+        set candidate [get_name $lib_cell]
+        set barred [expr {![regexp "^${family}x(p?\[0-9\]+f?)_ASAP7_75t_$flavour\$" $candidate]}]
+        foreach pattern $dont_use {
+            set barred [expr {$barred || [string match $pattern $candidate]}]
+        }
+        if {!$barred && [drive_strength $candidate] > $current} {
+            dict set stronger $candidate [drive_strength $candidate]
+        }
+    }
+    set choice ""
+    foreach {candidate strength} [lsort -real -stride 2 -index 1 $stronger] {
+        set choice $candidate
+        if {$strength >= 2 * $current} {
+            break
+        }
+    }
+    if {$choice ne ""} {
+        replace_cell [sta::find_instance $name] $choice
+        puts "slew driver $name: $master to $choice"
+        incr slew_resized
+    }
+}
+puts "slew drivers resized: $slew_resized of [dict size $slew_drivers]"
 report_eco "repaired"
 
 # LEGALIZATION

@@ -261,6 +261,40 @@ netlist's core.
      - 79.5 ps
      - 81.7 ps
 
+Second ECO round, trials
+------------------------
+
+Two trials ran the second round's scripts on this run's ECO database and
+its extraction after the route, in scratch build folders, outside make.
+The first had the 20% slew margin and no clock trim (commit 097f006). Its
+repair inserted 85 buffers in 71 nets for slew and 61 hold buffers, and
+changed 284 nets. Its route, one attempt in a session of its own on 8
+threads, counted
+
+.. code-block:: text
+
+   3,128  223  131  7  3  3  0
+
+and ended clean after seven passes in 30 minutes (23.3 GB at its peak).
+On its extraction:
+
+.. code-block:: text
+
+   after eco: SS setup worst 0.7 ps
+   after eco: SS hold worst -2.2 ps
+   after eco: FF hold worst 3.5 ps
+   after eco: 50 slew and 0 capacitance violations
+   _135506_/Y                            320.00  365.06  -45.06 (VIOLATED)
+
+Setup is met, hold misses by 2.2 ps at SS, and the slew margin did not
+reach the write-mask drivers, whose slew is unchanged. The second trial
+added the clock trim (commit ab89ace) and ran the repair only: it read a
+spread of 76.0 ps at SS, inserted 5 trim buffers, and the later clocks at
+those nodes then took 298 scan-input delay cells and 559 hold buffers;
+the round changed 947 cells and 1,833 nets. The ECO now also gives the
+driver of each pin that stays over the slew limit twice its drive in its
+cell family, which the next trial or run shows.
+
 Clock trunk layers
 ------------------
 
