@@ -146,3 +146,11 @@ that decided something has its own record beside this file.
      - 0 (six extra passes)
      - 0 after 20 passes; ECO route passed sign-off ``routing``, ``drc`` and ``lvs``
      - 16,423 (sign-off cell area)
+   * - lanes-5
+     - the lanes-4 netlist in the frozen netlist's core, ECO in two rounds with clock trim and slew-driver resize; from the floorplan, in the tree stage at the session's end
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read

@@ -15,7 +15,8 @@ lanes-4 sign-off:
   one round with a window of 65 ps at SS;
 * the ECO runs two rounds, each on the extraction of the database before
   it, each route attempt in a session of its own, with a 20% slew margin
-  on design repair.
+  on design repair and the driver of each pin still over the slew limit
+  given twice its drive.
 
 The floorplan of lanes-5 fills the fixed core to 52.1%:
 
