@@ -147,10 +147,10 @@ that decided something has its own record beside this file.
      - 0 after 20 passes; ECO route passed sign-off ``routing``, ``drc`` and ``lvs``
      - 16,423 (sign-off cell area)
    * - lanes-5
-     - the lanes-4 netlist in the frozen netlist's core, ECO in two rounds with clock trim and slew-driver resize; from the floorplan, in the tree stage at the session's end
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - the lanes-4 netlist in the frozen netlist's core, ECO in two rounds with clock trim and slew-driver resize; from the floorplan to global route, detailed route stopped by the session's end
+     - +15.7 (global route)
+     - not read
+     - -9.2 (FF, global route)
+     - 0 (ten extra passes)
      - not reached
      - not read
