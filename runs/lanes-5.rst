@@ -56,5 +56,7 @@ before the trim, 71.1 against 54.9 ps on global routes at SS), and every
 clock pin over 60 ps lies on a register-file word clock. With the 27 ps
 that routing added in lanes-4, the routed spread at SS would be near
 98 ps, which the ECO's trim has to take down to its window. Detailed
-routing had started when the session ended, and the stop ends it; the
-next session resumes the run from the global-route stage.
+routing on 8 threads ended its first pass with 59,528 violations at 00:53
+(59,205 in lanes-4) and was in its second pass when the session ended;
+the stop ends it, and the next session resumes the run from the
+global-route stage.
