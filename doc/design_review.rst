@@ -176,15 +176,17 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - core skew script on the final database of run lanes-4: 81.7 ps at
        SS, 59.2 ps at TT and 48.5 ps at FF (79.5, 58.4 and 47.8 ps in
        lanes-3); clock pin slew (6 pins over 60 ps at TT), skew at SS and
-       the trunk item open
+       the trunk item open; run lanes-5's routed spread at SS was 82.6 ps
+       before the first ECO round's trim (its sign-off is not yet run)
    * - P4
      - One detailed-route pass left 91,472 violations, which became 2,270
        shorts in the GDS.
      - high
      - The router runs its full schedule on a global route without overflow,
        with the count after each pass in the run record.
-     - runs lanes-3 and lanes-4: the full schedule ended after ten and 20
-       passes with no violation (59,591 and 59,205 after the first);
+     - runs lanes-3, lanes-4 and lanes-5: the full schedule ended after
+       ten, 20 and 11 passes with no violation (59,591, 59,205 and 59,528
+       after the first);
        sign-off ``lvs``, ``drc`` and ``routing`` found no short, no marker
        beyond the stock classes and no routing rule item on both, lanes-4
        after its ECO

@@ -147,10 +147,10 @@ that decided something has its own record beside this file.
      - 0 after 20 passes; ECO route passed sign-off ``routing``, ``drc`` and ``lvs``
      - 16,423 (sign-off cell area)
    * - lanes-5
-     - the lanes-4 netlist in the frozen netlist's core, ECO in two rounds with clock trim and slew-driver resize; from the floorplan to global route, detailed route stopped by the session's end
-     - +15.7 (global route)
+     - the lanes-4 netlist in the frozen netlist's core, ECO in two rounds with clock trim and slew-driver resize; detailed route to the end of the schedule and both ECO rounds (cells new 2,208 and 778), each round's route taking back 30 to 40 ps that its repair gained; sign-off not yet run
+     - -37.8 (after the second ECO round, extracted; -52.3 routed before the first)
      - not read
-     - -9.2 (FF, global route)
+     - -34.3 (FF, after the second ECO round, extracted)
      - 0 (ten extra passes)
-     - not reached
+     - 0 after 11 passes; both ECO routes clean (8 and 10 passes)
      - not read

@@ -55,8 +55,201 @@ The clock is worse than in lanes-4 at every step (95.3 against 66.4 ps
 before the trim, 71.1 against 54.9 ps on global routes at SS), and every
 clock pin over 60 ps lies on a register-file word clock. With the 27 ps
 that routing added in lanes-4, the routed spread at SS would be near
-98 ps, which the ECO's trim has to take down to its window. Detailed
-routing on 8 threads ended its first pass with 59,528 violations at 00:53
-(59,205 in lanes-4) and was in its second pass when the session ended;
-the stop ends it, and the next session resumes the run from the
-global-route stage.
+98 ps, which the ECO's trim has to take down to its window.
+
+Detailed routing resumed in the following session from the global-route
+stage, whose key was kept, and counted on 8 threads, pass by pass:
+
+.. code-block:: text
+
+   59,528  14,643  13,506  972  131  22  13  13  1  1  0
+
+and ended with no violation after 11 passes in 1 h 38 min (22.4 GB at its
+peak), against 20 passes and 1 h 57 min in lanes-4, with 1,413,245 vias.
+The conformance script on this routed database (``scripts/conformance.tcl``
+with ``STAGE=routed``, as ``make conformance`` runs it) finds 374 of 1,245 clock trunk nets
+with 1,666.52 um of wire below M5 beyond pin access (339 nets and
+1,148.04 um in lanes-4).
+
+Clock trunk trials
+------------------
+
+Three sessions on copies of this run's global-route database, while the
+detailed route and the ECO ran, each with 4 threads and writing nothing
+to the build folder, asked whether the signals push the trunks below M5.
+In each, the clock trunk nets alone were given guides and routed by the
+detailed router to the end of its passes (every other net's guides
+cleared), and the conformance script read the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - trunk nets with low guides away from their pins
+     - router passes
+     - trunk nets below M5 beyond pin access
+   * - guides of the stage's full global route
+     - 111
+     - not routed
+     - not routed
+   * - global route of the trunk nets alone, then the router
+     - 47
+     - 924, 40, 17, 2, 2, 0
+     - 290 nets, 2,014.52 um
+   * - as above, with M2 to M4 blocked outside windows of 0.9 um round
+       every trunk pin
+     - 47
+     - 1,735, 69, 38, 12, 7, 7, 0
+     - 250 nets, 1,143.84 um
+
+The first of the three sessions, which loaded no timing constraints, wrote
+the same database as the second, which loaded them, byte for byte; the
+table gives the second and the third, and the first row's count comes
+from the second session before its own global route. With no signal wire on the tile the trunks still leave
+M5 to M7 (1,427.8 um on M4, 543.1 um on M3 in the second trial), so the
+signals are not the cause. The global router itself puts 47 trunk nets on
+M4 with no congestion at all, every one of them an upper net of a word
+tree (a word gate of a lane register file, the load buffer or the result
+store to its first buffer, or that buffer to its four), all of the
+database's clock type; its clock layers do not hold them. The blocked layers did not hold the rest, most likely
+because the windows merge: the tree builder puts the word trees' first
+buffers of a lane's register file in one spot (lane 0: 43 trunk pins
+within x = 77 to 89 um, y = 56.7 to 60.0 um), and the one long low wire
+of the third trial that was read there (the net from word 48's first buffer to its four,
+12.4 um on M4 at y = 58.2 um) runs through it; the others were not read. Routing the trunks before the
+signals is therefore no cure on its own. What is left to try: spread those
+buffers and the word gates, so that each word tree climbs to M5 beside its
+own pins, and find which nets the global router leaves off its clock
+layers.
+
+ECO round 1
+-----------
+
+The first round (``12_eco``, from the routed database and its
+extraction) read the routed tile and repaired it on placement estimates:
+
+.. code-block:: text
+
+   routed: SS setup worst -52.3 ps
+   routed: SS hold worst -9.8 ps
+   routed: FF hold worst -16.0 ps
+   routed: 92 slew and 0 capacitance violations
+   clk spread at SS before trim round 0: 82.6 ps
+   eco clk trim: 8 buffers
+   eco_hold_pin: 279 scan inputs given a delay cell
+   clock drivers resized above 56 ps: 9
+   slew drivers resized: 55 of 55
+   repaired: SS setup worst 0.9 ps
+   repaired: SS hold worst 6.8 ps
+   repaired: FF hold worst 3.8 ps
+   repaired: 0 slew and 0 capacitance violations
+   eco: cells new 2208 resized 70 moved 0, 0 cells beside them, 4457 nets routed again
+
+The 2,208 new cells are the 8 trim buffers, 84 slew buffers, 7 setup
+buffers, 279 scan-input delay cells and 1,830 hold buffers. The routed
+spread at SS, 82.6 ps, is below the 98 ps that the global route and
+lanes-4's routing loss foretold. The route of the 4,457 nets stopped twice
+at pins without access point (DRT-1231: a register-file flop's D pin in
+the first pass of the first attempt, an FMA flop's scan input after the
+second pass of the second), and the third attempt, with those pins' nets
+rerouted in a session of its own, counted
+
+.. code-block:: text
+
+   13,429  1,260  823  118  29  21  21  0
+
+and ended clean after 8 passes in 40 minutes (23.2 GB at its peak). On
+its extraction:
+
+.. code-block:: text
+
+   after eco: SS setup worst -31.5 ps
+   after eco: SS hold worst -16.4 ps
+   after eco: FF setup worst 237.4 ps
+   after eco: FF hold worst -32.7 ps
+   after eco: 22 slew and 0 capacitance violations
+
+The route undid much of the repair (setup 0.9 to -31.5 ps, FF hold 3.8 to
+-32.7 ps). A session of its own on the round's database and extraction
+(both corners, the ECO's constraints) counted 11 setup endpoints below
+zero at SS, 55 hold endpoints at FF and 1 at SS, and read the worst paths:
+
+* setup, -31.5 ps at SS: ``gen_lane[0].u_lane.select_a[18]`` into
+  ``u_chan_store.st_wr_data[36]``, the same class as lanes-4's last miss.
+  The launching flop hangs on the ``regs`` branch of the core tree
+  (497.0 ps of clock latency at SS, behind the root's delay buffers and
+  two trim buffers), and the data path crosses an OR2x4 with 156.3 ps and
+  an OA222x2 with 146.6 ps of delay;
+* hold, -32.7 ps at FF: the scan shift from
+  ``gen_lane[0].u_lane.u_rf.g_word[49].value[24]`` into word 43's bit 24
+  (QN straight to SI), whose capture clock comes 73.3 ps after the launch,
+  47.8 ps of it on the capture flop's leaf net;
+* slew: the violators report lists 11 pins over the 320 ps limit, worst
+  372.1 ps at ``_079818_/A2`` (the round's own count is 22 violations).
+
+The second round starts from this extraction.
+
+ECO round 2
+-----------
+
+The second round (``13_eco``, from the first round's database and its
+extraction):
+
+.. code-block:: text
+
+   clk spread at SS before trim round 0: 79.6 ps
+   eco clk trim: 10 buffers
+   eco_hold_pin: 384 scan inputs given a delay cell
+   clock drivers resized above 56 ps: 7
+   slew drivers resized: 3 of 4
+   repaired: SS setup worst 0.4 ps
+   repaired: SS hold worst 7.3 ps
+   repaired: FF hold worst 2.3 ps
+   repaired: 13 slew and 0 capacitance violations
+   eco: cells new 778 resized 15 moved 0, 0 cells beside them, 1565 nets routed again
+
+Of the 778 new cells, 10 are trim buffers, 7 design-repair buffers, 10
+setup buffers and 384 scan-input delay cells; the hold repair's last line
+reports 220 buffers, and the other 147 were not traced to a step (the
+repair's log counts a pass at a time, as in lanes-4). The slew miss left
+on the estimates is the input of one of the first round's scan-input
+delay cells, ``eco_hold_pin_23025015/A`` (368.5 ps): its driver is not
+among the three that the resize changed.
+
+The route of the 1,565 nets ended clean in its first attempt after 10
+passes:
+
+.. code-block:: text
+
+   7,585  1,065  630  130  74  14  9  5  5  0
+
+and on its extraction:
+
+.. code-block:: text
+
+   after eco: SS setup worst -37.8 ps
+   after eco: SS hold worst -13.1 ps
+   after eco: FF setup worst 234.7 ps
+   after eco: FF hold worst -34.3 ps
+   after eco: 16 slew and 0 capacitance violations
+
+A session of its own on this database and extraction, as after the first
+round, counted 13 setup endpoints below zero at SS, 49 hold endpoints at
+FF and 5 at SS. The worst setup path is the first round's
+(``select_a[18]`` into ``st_wr_data[36]``), its data path within 8 ps of
+that round's, but its launch clock at the leaf buffer 24.4 ps later
+(521.4 against 497.0 ps at SS). The worst hold path is again a scan shift
+inside lane 0's register file (word 6 into word 40, bit 29), and the worst
+slew pin, ``_079818_/A2``, rose from 372.1 to 403.8 ps.
+
+Both rounds' repairs met setup and hold on their own estimates (+0.9 and
++0.4 ps of setup, +3.8 and +2.3 ps of FF hold) and both routes took 30 to
+40 ps of it back. The second round's setup miss moved with the clock, not
+the data. The likely cause, read from these two paths and not traced
+further, is that each round trims the clock and resizes clock drivers and
+the repair then times the data against the estimated, not the routed,
+clock. The rounds do not converge as they stand. The next step is to
+route and extract the clock edits before the data repair reads them (or
+to leave the clock alone in the ECO), and to read why the slew nets route
+longer than estimated. The views and the sign-off of this database wait
+for the next session.
