@@ -251,5 +251,6 @@ the repair then times the data against the estimated, not the routed,
 clock. The rounds do not converge as they stand. The next step is to
 route and extract the clock edits before the data repair reads them (or
 to leave the clock alone in the ECO), and to read why the slew nets route
-longer than estimated. The views and the sign-off of this database wait
-for the next session.
+longer than estimated. ``make -j3 views THREADS=8`` then built the final
+database, the GDS and the hand-off views from it in 28 minutes; their
+checks and the sign-off wait for the next session.
