@@ -61,10 +61,21 @@ global_route -start_incremental
 # Routing adds to the spread that the tree left on its clock routes (55.0 to
 # 81.7 ps at SS in run lanes-4), so the tree is trimmed again on the
 # extraction, in one round. Its buffers are legalized with the other new
-# cells below.
+# cells below. Only the rounds in eco_clock_rounds edit the clock; the
+# others leave every clock net as routed, its drivers and the slew drivers
+# too.
+set clock_round [expr {$eco_stage in $eco_clock_rounds}]
+set clock_net_names {}
+foreach net [concat {*}[clock_network_nets $block]] {
+    dict set clock_net_names [$net getName] 1
+}
 source flow/clock_trim.tcl
-set trim_buffers [trim_clock_spread $eco_clock_trim_window_ps 1 clk_trim_$eco_stage {}]
-puts "eco clk trim: $trim_buffers buffers"
+if {$clock_round} {
+    set trim_buffers [trim_clock_spread $eco_clock_trim_window_ps 1 clk_trim_$eco_stage {}]
+    puts "eco clk trim: $trim_buffers buffers"
+} else {
+    puts "eco clk trim: none, the round repairs the data paths alone (eco_clock_rounds)"
+}
 
 # REPAIR
 # Slew and load first, then setup, then hold with the kit's hold cells.
@@ -85,7 +96,9 @@ delay_scan_inputs eco_hold_pin_left
 # CLOCK PIN SLEW
 # A cell resized outside repair stops any later repair at EST-0104, so the
 # clock drivers come last.
-resize_clock_drivers $eco_clock_slew_ps
+if {$clock_round} {
+    resize_clock_drivers $eco_clock_slew_ps
+}
 
 # SLEW DRIVERS
 # Design repair judges a net by its placement estimate, and even with its
@@ -104,6 +117,9 @@ proc drive_strength {master} {
 set slew_drivers {}
 foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
     set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {!$clock_round && [dict exists $clock_net_names [$net getName]]} {
+        continue
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             dict set slew_drivers [[$iterm getInst] getName] 1

@@ -40,10 +40,30 @@ for {set earlier 1} {$earlier < $attempt} {incr earlier} {
 if {![llength $rerouted]} {
     puts "eco route: no net changed, not run"
 } else {
+    # The clock nets that the round does not route again keep their wires:
+    # the router's later passes rip up any net in a window with violations,
+    # and in run lanes-5 the second round's route took a register-file leaf
+    # net that was not to be routed from 68 um to 154 um. Their wires are
+    # marked fixed for the route, and marked routed again after it.
+    set rerouted_names {}
+    foreach name $rerouted {
+        dict set rerouted_names $name 1
+    }
+    set fixed_clock_nets {}
+    foreach net [concat {*}[clock_network_nets $block]] {
+        if {![dict exists $rerouted_names [$net getName]] && [$net getWire] ne "NULL"} {
+            $net setWireType FIXED
+            lappend fixed_clock_nets $net
+        }
+    }
+    puts "eco route: [llength $fixed_clock_nets] clock nets keep their wires"
     set drc_report $stage_dir/${eco_stage}_drc.rpt
     detailed_route -output_drc $drc_report -droute_end_iter [expr {$droute_passes - 1}] -verbose 1
     set markers [regexp -all -line {^violation type} [read [open $drc_report]]]
     puts "eco route: $markers violations in attempt $attempt"
+    foreach net $fixed_clock_nets {
+        $net setWireType ROUTED
+    }
 }
 
 write_db $stage_dir/$eco_stage.odb

@@ -11,7 +11,17 @@ set_dont_use $dont_use
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
-set_clock_groups -asynchronous -group {clk ctl_clk} -group fab_clk
+# The fabric clock is asynchronous to the others here, between registers.
+set_false_path -from [get_clocks {clk ctl_clk}] -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -to [all_registers -clock [get_clocks {clk ctl_clk}]]
+# Shift mode times the scan outputs' hold against clk's mean arrival, with
+# every clock in phase, and func mode has no hold check on them. The ECO's
+# sessions take shift mode's budget, so that its hold repair meets it: in
+# run lanes-5 chain 5, which ends on a fabric flop, missed it by 60.6 ps at
+# SS, the fabric clock arriving about 170 ps before the core clock's mean.
+# Between registers the fabric clock stays asynchronous, as above.
+unset_path_exceptions -hold -to [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
 source flow/hold_pins.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock $clock_trunk_layers

@@ -254,6 +254,16 @@ set eco_clock_slew_ps 56
 # Window of the ECO's clock latency trim at SS, below the specification's
 # 80 ps of skew for what the ECO's route adds.
 set eco_clock_trim_window_ps 65
+# Rounds that edit the clock (latency trim and clock-driver resize); the
+# others repair the data paths alone, against the clock as routed. In run
+# lanes-5 the second round trimmed and resized the clock as well and
+# repaired the data against the estimates of those edits: after its route
+# the worst setup path's launch clock came 24.4 ps later, through the
+# round's trim buffer at the root of the register branch, and a lane
+# register-file leaf net, not among the nets routed again, went from 68 um
+# on M2 to M4 to 154 um up to M7 (46.3 ps at FF to its flop, 5.8 ps
+# estimated), the worst hold miss.
+set eco_clock_rounds {12_eco}
 # Slew margin of the ECO's design repair, in percent of the limit. The
 # repair estimates a net from placement, and 51 pins stayed over the limit
 # after the ECO of run lanes-4, whose worst driver, a BUFx2 to four
