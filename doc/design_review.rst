@@ -173,11 +173,11 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - The tree is built against the resistance of the layers that its nets
        take and read on its own global routes before signal routing; the
        leaf nets no longer detour around an overflow.
-     - core skew script on the final database of run lanes-4: 81.7 ps at
-       SS, 59.2 ps at TT and 48.5 ps at FF (79.5, 58.4 and 47.8 ps in
-       lanes-3); clock pin slew (6 pins over 60 ps at TT), skew at SS and
-       the trunk item open; run lanes-5's routed spread at SS was 82.6 ps
-       before the first ECO round's trim (its sign-off is not yet run)
+     - core skew script on the final database of run lanes-5: 64.3 ps at
+       SS, 58.5 ps at TT and 57.7 ps at FF (81.7, 59.2 and 48.5 ps in
+       lanes-4), skew met; clock pin slew (39 pins over 60 ps at TT, all on
+       a leaf net that the second ECO round's route rerouted) and the trunk
+       item (389 trunk nets below M5) open
    * - P4
      - One detailed-route pass left 91,472 violations, which became 2,270
        shorts in the GDS.
@@ -188,8 +188,8 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        ten, 20 and 11 passes with no violation (59,591, 59,205 and 59,528
        after the first);
        sign-off ``lvs``, ``drc`` and ``routing`` found no short, no marker
-       beyond the stock classes and no routing rule item on both, lanes-4
-       after its ECO
+       beyond the stock classes and no routing rule item on lanes-4 after
+       its ECO and on lanes-5 after both ECO rounds
    * - P5
      - Func mode timed the scan lockup latches into the fabric stages at
        -410.9 ps, since the func SDC left the fabric clock's relation to the
@@ -204,7 +204,10 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        +0.728 ns at ``scan_out[1]``; full sign-off of run lanes-3, where
        ``constrained``, ``exceptions`` and ``sdc`` pass and no lockup path
        misses; full sign-off of run lanes-4, where hold is met in both
-       modes (worst +1.6 ps at FF)
+       modes (worst +1.6 ps at FF); full sign-off of run lanes-5, where
+       ``scan_out[5]`` misses shift-mode output hold by 60.6 ps at SS (its
+       chain ends on a fabric flop; open, the flow's ECO now takes that
+       budget)
    * - P6
      - The host port's crossing entries matched nothing, since ``clk`` and
        ``ctl_clk`` are declared related, and two constant AXI response bits

@@ -147,10 +147,10 @@ that decided something has its own record beside this file.
      - 0 after 20 passes; ECO route passed sign-off ``routing``, ``drc`` and ``lvs``
      - 16,423 (sign-off cell area)
    * - lanes-5
-     - the lanes-4 netlist in the frozen netlist's core, ECO in two rounds with clock trim and slew-driver resize; detailed route to the end of the schedule and both ECO rounds (cells new 2,208 and 778), each round's route taking back 30 to 40 ps that its repair gained; sign-off not yet run
-     - -37.8 (after the second ECO round, extracted; -52.3 routed before the first)
-     - not read
-     - -34.3 (FF, after the second ECO round, extracted)
+     - the lanes-4 netlist in the frozen netlist's core, ECO in two rounds with clock trim and slew-driver resize; detailed route to the end of the schedule and both ECO rounds (cells new 2,208 and 778), each round's route taking back 30 to 40 ps that its repair gained; sign-off: SIGNOFF FAIL on slack, clocks and electrical (die and core skew met), misses following the second round's clock edits
+     - -37.8 (sign-off; -52.3 routed before the first ECO round)
+     - -229 (sign-off, 13 endpoints)
+     - -34.3 (FF, sign-off; -60.6 at ``scan_out[5]`` in shift mode)
      - 0 (ten extra passes)
      - 0 after 11 passes; both ECO routes clean (8 and 10 passes)
-     - not read
+     - 16,572 (final database, sign-off)

@@ -252,5 +252,77 @@ clock. The rounds do not converge as they stand. The next step is to
 route and extract the clock edits before the data repair reads them (or
 to leave the clock alone in the ECO), and to read why the slew nets route
 longer than estimated. ``make -j3 views THREADS=8`` then built the final
-database, the GDS and the hand-off views from it in 28 minutes; their
-checks and the sign-off wait for the next session.
+database, the GDS and the hand-off views from it in 28 minutes.
+
+Sign-off
+--------
+
+In the next session (commit 537f89f, flow of 96047cd, no flow file
+changed), ``signoff run signoff/hms_tile.toml -D build=build --out
+build/signoff -j 12 --record`` ran on the final database in about 47
+minutes, and the project's six checks of ``make signoff`` ran beside it
+with the same commands and ``THREADS=8``. SIGNOFF FAIL: ``slack`` failed,
+``clocks`` and ``electrical`` stayed open on their pending rows, and
+``goals`` failed only on the die-area pending row, under which nothing
+failed any more (the die is 52,136 um2 against 52,140); that row and the
+core-skew row are removed. Every other check passed: ``routing`` (no
+open, short or rule item), ``drc`` (no marker beyond the 15 stock rules,
+51,949 markers in those, on 113 of 561 windows), ``lvs``, ``ir`` (VDD
+1.94%, VSS 2.20%), ``power`` (41.26 mW), ``rtl``, ``equiv``,
+``gatesim``, ``mutants`` and the rest. The summary is in
+``runs/lanes-5/signoff.txt`` and the worst paths in
+``runs/lanes-5/worst_paths.txt``.
+
+.. code-block:: text
+
+   setup/func/SS         -37.8 ps  select_a[18] -> st_wr_data[36], 13 of 42,729 endpoints
+   hold/func/FF          -34.3 ps  lane 0 rf word 6 -> word 40 (SI), 49 endpoints (15 at TT, 5 at SS)
+   output_hold/shift/SS  -60.6 ps  u_fab_stage2.q[2] -> scan_out[5] (54.9 at TT, 50.7 at FF)
+   clocks slew/TT        147.3 ps  lane 0 rf word 40 clock pins, 39 of 20,181 over 60 ps
+   electrical slew/SS    403.3 ps  _079818_/A2, 16 pins over (9 at TT and FF)
+
+The project's checks: core skew passed at every corner (64.3 ps at SS,
+58.5 ps at TT, 57.7 ps at FF, against 80 ps), and so did the scan shift
+through the eight chains (20,178 flops), the four-state reset simulation
+on the RTL and the synthesized netlist, the fabric crossing on the final
+netlist (300 cycles in reset, 1,004 out of it) and the abstract, netlist
+and Liberty view checks (no view value more than 3.0 ps from flat timing
+at SS, TT or FF). Conformance failed on the trunk item alone: 389 of 1,263
+trunk nets have 2,150.58 um of wire below M5 beyond pin access
+(``runs/lanes-5/conformance.txt``).
+
+Of the 49 hold misses at FF, the four worst capture in word 40 of lane 0's
+register file. That word's leaf net from ``clkbuf_2_0_0`` to its nine
+flops had 68 um of wire on M2 to M4 (43 vias) after the first round and
+154 um up to M7 (120 vias) after the second, though it is not among the
+1,565 nets that the second round routed again: the router's later passes
+rip up any net in a window with violations, the clock's too. Its delay to
+the flop is 46.3 ps at FF on the extraction against 5.8 ps on placement
+estimates, and its flops carry the 147.3 ps clock slew. The capture path
+also runs through a second-round trim buffer (21.3 ps at FF). The worst
+setup path's launch clock runs through the second round's trim buffer at
+the root of the register branch (37.4 ps at SS on the extraction). Both
+misses follow the second round's edits of the clock and the route's
+changes to clock nets that were to keep their wires.
+
+The slew misses are nets that the router took far longer than their pins
+need, read on the final database: the three worst pins (403.3 to 400.7 ps)
+are loads of ``net24716``, a BUFx24 from the design repair driving 21
+OA22 and OA222 gates within 17 by 47 um over 236 um of wire (M3 66 um, M5
+67 um, M4 46 um), and ``eco_hold_pin_23025015/A`` (369.3 ps) sits on a
+register-file flop's output whose four loads lie within 21 um of it, over
+157 um of wire up to M6. The design repair buffers such nets against
+placement estimates, on which they meet the limit, and the driver resize
+(twice the drive) cannot help where the wire dominates. Not traced
+further: why the router detours there.
+
+The shift-mode output hold miss is new: chain 5 ends on a fabric flop,
+whose clock arrives at 277 ps at SS, while ``scan_out``'s budget counts
+from ``clk``'s mean arrival (444 ps at the reference pin); func mode, in
+which the flow repairs hold, has no hold check on ``scan_out``. In
+lanes-4 the same budget held.
+
+What the next run changes, in the flow: only the first ECO round edits
+the clock, the second repairs the data against the clock as routed; each
+ECO route keeps the wires of the clock nets that it does not route again;
+and the ECO's sessions give ``scan_out`` shift mode's hold budget.
