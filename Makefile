@@ -42,7 +42,7 @@ ci-flow: $(STAGES)/7_stitch.odb check cuts
 # results on another thread count, so THREADS is part of their keys. The
 # other stages do not depend on it, and OpenROAD writes it at the head of
 # each log.
-THREADED_STAGES := 7_place_global 11_route_detail 12_eco 13_eco
+THREADED_STAGES := 7_place_global 11_route_detail 12_eco 13_eco 14_eco
 
 $(STAGES)/%.key: FORCE
 	+@mkdir -p $(STAGES)

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_stage 13_eco
+load_stage 14_eco
 
 # SUPPLIES
 # Cells added since the power grid (tree, repair, fill) get their pins tied.

@@ -19,7 +19,7 @@ STREAM_GDS := $(foreach flavour,$(KIT_FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(flav
 
 cts: $(STAGES)/9_cts.odb
 route: $(STAGES)/11_route_detail.odb
-eco: $(STAGES)/13_eco.odb
+eco: $(STAGES)/14_eco.odb
 final: $(STAGES)/final.gds
 views: $(VIEWS)/hms_tile.gds $(VIEWS)/hms_tile.lef $(VIEWS)/hms_tile.v $(VIEWS)/hms_tile.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hms_tile_$(corner).spef \
@@ -42,8 +42,13 @@ $(STAGES)/11_route_detail.odb: $(STAGES)/11_route_detail.key $(STAGES)/10_route_
 	$(KEEP_KEY)
 
 # ECO ROUNDS
-# Two rounds, each on the extraction of the routed database before it; the
-# second reads the first's extraction after its route. A round's repair
+# Three rounds, each on the extraction of the routed database before it;
+# each later round reads the round before's extraction after its route.
+# Only the first edits the clock (eco_clock_rounds in settings.tcl). In run
+# lanes-5's trial of a second round that repaired the data alone, its
+# route met hold but left setup at -74.7 ps on 4 endpoints, behind a
+# repeater that the round's design repair added and its route took long,
+# so a third round repairs what the second's route left. A round's repair
 # (eco.tcl) writes the placement and the nets to route, and each route
 # attempt (eco_route.tcl) runs in a session of its own. An attempt that
 # stops at a pin without access point (DRT-1231) is followed by another,
@@ -77,8 +82,14 @@ $(STAGES)/13_eco.odb: $(STAGES)/13_eco.key $(STAGES)/12_eco.odb
 	$(call eco_round,13_eco,12_eco,$(STAGES)/12_eco_after.spef)
 	$(KEEP_KEY)
 
-$(STAGES)/final.key: flow/finish.tcl $(STAGES)/13_eco.key
-$(STAGES)/final.odb: $(STAGES)/final.key $(STAGES)/13_eco.odb
+$(STAGES)/14_eco.key: flow/eco.tcl flow/eco_route.tcl flow/eco_session.tcl flow/hold_pins.tcl \
+	$(RULES) $(CORNERS_TCL) $(SDC) $(STAGES)/13_eco.key
+$(STAGES)/14_eco.odb: $(STAGES)/14_eco.key $(STAGES)/13_eco.odb
+	$(call eco_round,14_eco,13_eco,$(STAGES)/13_eco_after.spef)
+	$(KEEP_KEY)
+
+$(STAGES)/final.key: flow/finish.tcl $(STAGES)/14_eco.key
+$(STAGES)/final.odb: $(STAGES)/final.key $(STAGES)/14_eco.odb
 	$(OPENROAD) flow/finish.tcl > $(STAGES)/final.log 2>&1 || (tail -20 $(STAGES)/final.log; exit 1)
 	$(KEEP_KEY)
 

@@ -326,3 +326,50 @@ What the next run changes, in the flow: only the first ECO round edits
 the clock, the second repairs the data against the clock as routed; each
 ECO route keeps the wires of the clock nets that it does not route again;
 and the ECO's sessions give ``scan_out`` shift mode's hold budget.
+
+Trial: a second round on the data alone
+---------------------------------------
+
+A trial in a build folder of its own ran the second round again on the
+first round's routed database and extraction, with the flow of commit
+37c8dff but without its ``scan_out`` budget, at eight threads: no trim and
+no clock-driver resize, the slew-driver resize kept off clock nets, and
+the route keeping the wires of every clock net that it did not route
+again. The repair (19 minutes):
+
+.. code-block:: text
+
+   eco clk trim: none, the round repairs the data paths alone (eco_clock_rounds)
+   repaired: SS setup worst 3.5 ps
+   repaired: SS hold worst 7.3 ps
+   repaired: FF hold worst 5.0 ps
+   repaired: 13 slew and 0 capacitance violations
+   eco: cells new 187 resized 7 moved 0, 0 cells beside them, 386 nets routed again
+
+The first route attempt stopped at a register-file flop's scan input
+without access point (DRT-1231); the second, with 3,611 clock nets keeping
+their wires, ended clean after 7 passes (2,008 204 114 17 4 4 0) and read
+on its extraction:
+
+.. code-block:: text
+
+   after eco: SS setup worst -74.7 ps
+   after eco: SS hold worst 7.3 ps
+   after eco: FF hold worst 4.2 ps
+   after eco: 21 slew and 0 capacitance violations
+
+Hold held through the route, and the leaf net of word 40 in lane 0's
+register file kept the first round's wire (68 um, 43 vias). Setup missed
+on 4 endpoints (-74.7, -12.3, -2.3 and -0.6 ps), all a lane's operand
+select into the result store: the worst runs through ``wire26894``, a
+BUFx16f repeater that the round's design repair added, with 18 loads and
+57.6 fF, where the far load's gate reads 232.8 ps. The slew misses are the
+same long nets as before (``net24716`` 365.1 ps, the register-file flop
+output 369.2 ps) and the loads of that repeater. A third round, which
+repairs what the second round's route leaves, follows in the flow.
+
+A repair session with the ``scan_out`` budget on the same database timed
+``scan_out[5]`` at -34.4 ps at SS on the first round's extraction (the
+session without it read -16.4 ps as its worst hold) and its hold repair
+met it on the estimates with two more hold buffers (145 in place of 143).
+
