@@ -57,6 +57,17 @@ if {![llength $rerouted]} {
         }
     }
     puts "eco route: [llength $fixed_clock_nets] clock nets keep their wires"
+    # The trunk nets to route take guides on the trunk layers, as in the
+    # detailed route (trunk_guides.tcl).
+    set rerouted_trunks {}
+    foreach net [lindex [clock_network_nets $block] 0] {
+        if {[dict exists $rerouted_names [$net getName]]} {
+            lappend rerouted_trunks $net
+        }
+    }
+    source flow/trunk_guides.tcl
+    lassign [lift_trunk_guides $block $rerouted_trunks $clock_trunk_layers] lifted_nets lifted_boxes
+    puts "eco route: $lifted_boxes gcell boxes of $lifted_nets of [llength $rerouted_trunks] trunk nets to route moved to the trunk layers"
     set drc_report $stage_dir/${eco_stage}_drc.rpt
     detailed_route -output_drc $drc_report -droute_end_iter [expr {$droute_passes - 1}] -verbose 1
     set markers [regexp -all -line {^violation type} [read [open $drc_report]]]

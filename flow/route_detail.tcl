@@ -11,6 +11,18 @@ source flow/rules.tcl
 # pass stays in the report as violations.
 set drc_report $stage_dir/11_route_drc.rpt
 set_routing_layers -signal M2-M7 -clock $clock_trunk_layers
+
+# TRUNK GUIDES
+# The trunk nets' guides below M5 leave the gcells of their pins for the
+# trunk layers (trunk_guides.tcl). Routed alone on lanes-5's database, with
+# no signal, the trunk nets left 2,014.52 um below M5 beyond pin access on
+# the guides of a global route of their own, and 548.29 um on the stage's
+# guides moved this way (trials in runs/lanes-5.rst).
+source flow/trunk_guides.tcl
+set block [ord::get_db_block]
+lassign [clock_network_nets $block] trunk_nets leaf_nets
+lassign [lift_trunk_guides $block $trunk_nets $clock_trunk_layers] lifted_nets lifted_boxes
+puts "trunk guides: $lifted_boxes gcell boxes of $lifted_nets of [llength $trunk_nets] trunk nets moved to the trunk layers"
 # The router counts its passes from 0, so the last one is one less than
 # their number.
 set last_pass [expr {$droute_passes - 1}]
@@ -32,7 +44,6 @@ if {[check_antennas] && $markers == 0} {
 # CHECKS
 # The router leaves every wire ROUTED. FIXED wires would be taken as
 # untouchable by any later ECO route, so none may be left.
-set block [ord::get_db_block]
 set fixed 0
 set unrouted 0
 foreach net [$block getNets] {

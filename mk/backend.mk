@@ -36,7 +36,7 @@ $(STAGES)/10_route_global.odb: $(STAGES)/10_route_global.key $(STAGES)/9_cts.odb
 	$(OPENROAD) flow/route_global.tcl > $(STAGES)/10_route_global.log 2>&1 || (tail -20 $(STAGES)/10_route_global.log; exit 1)
 	$(KEEP_KEY)
 
-$(STAGES)/11_route_detail.key: flow/route_detail.tcl $(RULES) $(STAGES)/10_route_global.key
+$(STAGES)/11_route_detail.key: flow/route_detail.tcl flow/trunk_guides.tcl $(RULES) $(STAGES)/10_route_global.key
 $(STAGES)/11_route_detail.odb: $(STAGES)/11_route_detail.key $(STAGES)/10_route_global.odb
 	$(OPENROAD) flow/route_detail.tcl > $(STAGES)/11_route_detail.log 2>&1 || (tail -20 $(STAGES)/11_route_detail.log; exit 1)
 	$(KEEP_KEY)
@@ -68,7 +68,7 @@ define eco_round
 	echo "$(1): $(ECO_ROUTE_ATTEMPTS) route attempts stopped at pins without access point"; exit 1
 endef
 
-$(STAGES)/12_eco.key: flow/eco.tcl flow/eco_route.tcl flow/eco_session.tcl flow/extract.tcl flow/hold_pins.tcl \
+$(STAGES)/12_eco.key: flow/eco.tcl flow/eco_route.tcl flow/eco_session.tcl flow/trunk_guides.tcl flow/extract.tcl flow/hold_pins.tcl \
 	$(RULES) $(CORNERS_TCL) $(SDC) $(STAGES)/11_route_detail.key
 $(STAGES)/12_eco.odb: $(STAGES)/12_eco.key $(STAGES)/11_route_detail.odb
 	EXTRACT_STAGE=11_route_detail EXTRACT_SPEF=$(STAGES)/12_eco_before.spef $(OPENROAD) flow/extract.tcl \
@@ -76,13 +76,13 @@ $(STAGES)/12_eco.odb: $(STAGES)/12_eco.key $(STAGES)/11_route_detail.odb
 	$(call eco_round,12_eco,11_route_detail,$(STAGES)/12_eco_before.spef)
 	$(KEEP_KEY)
 
-$(STAGES)/13_eco.key: flow/eco.tcl flow/eco_route.tcl flow/eco_session.tcl flow/hold_pins.tcl \
+$(STAGES)/13_eco.key: flow/eco.tcl flow/eco_route.tcl flow/eco_session.tcl flow/trunk_guides.tcl flow/hold_pins.tcl \
 	$(RULES) $(CORNERS_TCL) $(SDC) $(STAGES)/12_eco.key
 $(STAGES)/13_eco.odb: $(STAGES)/13_eco.key $(STAGES)/12_eco.odb
 	$(call eco_round,13_eco,12_eco,$(STAGES)/12_eco_after.spef)
 	$(KEEP_KEY)
 
-$(STAGES)/14_eco.key: flow/eco.tcl flow/eco_route.tcl flow/eco_session.tcl flow/hold_pins.tcl \
+$(STAGES)/14_eco.key: flow/eco.tcl flow/eco_route.tcl flow/eco_session.tcl flow/trunk_guides.tcl flow/hold_pins.tcl \
 	$(RULES) $(CORNERS_TCL) $(SDC) $(STAGES)/13_eco.key
 $(STAGES)/14_eco.odb: $(STAGES)/14_eco.key $(STAGES)/13_eco.odb
 	$(call eco_round,14_eco,13_eco,$(STAGES)/13_eco_after.spef)
