@@ -373,3 +373,36 @@ A repair session with the ``scan_out`` budget on the same database timed
 session without it read -16.4 ps as its worst hold) and its hold repair
 met it on the estimates with two more hold buffers (145 in place of 143).
 
+Trial: trunk guides on the trunk layers
+---------------------------------------
+
+The trunk nets' low wire on the final database is mostly long runs: of
+its 2,150.58 um, shapes over 2 um long carry about 1,500 um, nearly all
+M4 runs of the lane register files' word clocks from the word gate to its
+first buffer (up to 34.8 um), while 1,238 shapes of at most 1 um carry
+320 um (a histogram of the shapes outside the pins' 1 um margin). The
+global route gave 111 trunk nets guides on M2 to M4 outside the gcells of
+their pins (0.57 um square), and the detailed router follows its guides.
+
+``lift_trunk_guides`` (``flow/trunk_guides.tcl``, commit d028e70) moves
+each such gcell box to the lowest trunk layer of its direction (M2 and M4
+to M6, M1 and M3 to M5) and gives each pin gcell a via stack to M6. On
+lanes-5's global-route database, with every other net's guides cleared,
+it moved 2,883 gcell boxes of 111 nets, and the detailed router routed the
+1,245 trunk nets alone in six passes (880 38 8 1 1 0) at four threads.
+The conformance report on that database:
+
+.. code-block:: text
+
+   FAIL 312 clock trunk nets with 548.29 um of wire and 965 via landings below M5 beyond pin access
+
+against 290 nets and 2,014.52 um when the trunk nets were routed alone on
+the guides of a global route of their own. What is left is short: 401 of
+the 574 shapes are at most 1 um long, the longest two are M3 runs of
+12.2 and 11.9 um in lane 1's register file, and most shapes of 2 to 8 um
+are M4 runs in the rows where a lane register file's word-tree buffers
+gather (y 36.0, 75.0, 95.4 and 129.8 um); that M5 and M6 are full there is
+a reading, not measured. The detailed
+route and each ECO route now take the moved guides; spreading those
+buffers is the next step for the trunk item.
+
