@@ -107,15 +107,18 @@ if {$clock_round} {
 # banks 125 um apart (365 ps extracted, 300 ps estimated). The driver of
 # each such pin takes the smallest cell of its family and threshold flavour
 # with twice its drive, or the largest there is.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    return [lmap {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {set name}]
+}
 proc drive_strength {master} {
     regexp {x(p?)([0-9]+)f?_ASAP7} $master -> point digits
     return [expr {$point eq "p" ? "0.$digits" : $digits}]
 }
 set slew_drivers {}
-foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+foreach name [slew_violators] {
     set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
     if {!$clock_round && [dict exists $clock_net_names [$net getName]]} {
         continue
@@ -127,9 +130,11 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
     }
 }
 set slew_resized 0
+set slew_masters {}
 foreach name [dict keys $slew_drivers] {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
+    dict set slew_masters $name $master
     if {![regexp {^(\w+?)x(p?[0-9]+f?)_ASAP7_75t_(\w+)$} $master -> family drive flavour]} {
         continue
     }
@@ -159,6 +164,115 @@ foreach name [dict keys $slew_drivers] {
     }
 }
 puts "slew drivers resized: $slew_resized of [dict size $slew_drivers]"
+
+# SLEW SPLIT
+# Where a pin stays over the limit with its driver resized, the wire is the
+# cause: the routed net is long for its loads, or its driver is a cell that
+# takes no stronger one. The loads are grouped by place, the farthest from
+# the driver first, each group holding the loads within eco_split_radius_um
+# of its first; each group of two or more loads beyond that radius from the
+# driver gets a buffer at its centre. A driver that could not be resized gets one beside it for
+# what its net still drives. Clock nets are left to the tree.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+proc load_groups {driver_point loads radius} {
+    lassign $driver_point dx dy
+    set order {}
+    foreach load $loads {
+        lassign $load name x y
+        lappend order [list $name $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+    set groups {}
+    set left [lsort -real -decreasing -index 3 $order]
+    while {[llength $left]} {
+        lassign [lindex $left 0] seed sx sy
+        set members {}
+        set rest {}
+        foreach load $left {
+            lassign $load name x y
+            if {abs($x - $sx) + abs($y - $sy) <= $radius} {
+                lappend members $load
+            } else {
+                lappend rest $load
+            }
+        }
+        lappend groups $members
+        set left $rest
+    }
+    return $groups
+}
+
+set split_nets {}
+foreach name [slew_violators] {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {![dict exists $clock_net_names [$net getName]]} {
+        dict set split_nets [$net getName] 1
+    }
+}
+set split_buffers 0
+foreach net_name [dict keys $split_nets] {
+    set net [$block findNet $net_name]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[pin_point $iterm]]
+        }
+    }
+    if {$driver eq "NULL"} {
+        puts "slew split $net_name: driven by a port, left"
+        continue
+    }
+    set driver_name [[$driver getInst] getName]
+    set driver_point [pin_point $driver]
+    set added 0
+    foreach group [load_groups $driver_point $loads $eco_split_radius_um] {
+        set near 0
+        set x_sum 0
+        set y_sum 0
+        set pins {}
+        foreach load $group {
+            lassign $load name x y
+            lassign $driver_point dx dy
+            set near [expr {$near || abs($x - $dx) + abs($y - $dy) <= $eco_split_radius_um}]
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
+            lappend pins [get_pins $name]
+        }
+        set count [llength $group]
+        if {$near || $count < 2} {
+            continue
+        }
+        set cell [expr {$count > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        set label slew_split_${eco_stage}_$split_buffers
+        insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins \
+            -location [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]] \
+            -buffer_name $label -net_name $label
+        incr split_buffers
+        incr added
+    }
+    set weak [expr {![dict exists $slew_drivers $driver_name] || [[[$block findInst $driver_name] getMaster] getName] eq [dict get $slew_masters $driver_name]}]
+    if {$weak} {
+        set pins {}
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set label slew_split_${eco_stage}_$split_buffers
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name -load_pins $pins \
+            -location $driver_point -buffer_name $label -net_name $label
+        incr split_buffers
+        incr added
+    }
+    puts "slew split $net_name: [llength $loads] loads, $added buffers[expr {$weak ? {, one beside its driver} : {}}]"
+}
+puts "slew split: $split_buffers buffers on [dict size $split_nets] nets"
 report_eco "repaired"
 
 # LEGALIZATION

@@ -270,6 +270,14 @@ set eco_clock_rounds {12_eco}
 # state-bank write masks 125 um apart, read 364.8 ps extracted and 300.4 ps
 # on the estimate. The margin takes in that 18% difference.
 set eco_slew_margin_pct 20
+# Radius of the load groups that the ECO's slew split gives a buffer each,
+# in um. In run lanes-6's first round a BUFx24, the largest buffer, read
+# 376 ps at the far loads of a 21-load select net in lane 0's register
+# file, 240 um of wire over 34 by 47 um, about the same at FF: the wire's
+# RC, which no drive mends. A flop's output to four loads beside the
+# parameter bank's lower edge read 354 ps on a 150 um detour around the
+# bank, and flops take no stronger cell.
+set eco_split_radius_um 10
 
 # FABRIC
 # Each fabric bit keeps one M6 track across the tile, south to north in bit
