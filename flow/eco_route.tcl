@@ -68,6 +68,7 @@ if {![llength $rerouted]} {
     source flow/trunk_guides.tcl
     lassign [lift_trunk_guides $block $rerouted_trunks $clock_trunk_layers] lifted_nets lifted_boxes
     puts "eco route: $lifted_boxes gcell boxes of $lifted_nets of [llength $rerouted_trunks] trunk nets to route moved to the trunk layers"
+    puts "eco route: [widen_trunk_guides $block $rerouted_trunks $clock_trunk_layers] trunk-layer boxes of the trunk nets to route widened by a gcell"
     set drc_report $stage_dir/${eco_stage}_drc.rpt
     detailed_route -output_drc $drc_report -droute_end_iter [expr {$droute_passes - 1}] -verbose 1
     set markers [regexp -all -line {^violation type} [read [open $drc_report]]]

@@ -17,12 +17,14 @@ set_routing_layers -signal M2-M7 -clock $clock_trunk_layers
 # trunk layers (trunk_guides.tcl). Routed alone on lanes-5's database, with
 # no signal, the trunk nets left 2,014.52 um below M5 beyond pin access on
 # the guides of a global route of their own, and 548.29 um on the stage's
-# guides moved this way (trials in runs/lanes-5.rst).
+# guides moved this way (trials in runs/lanes-5.rst), and 227.2 um once the
+# trunk-layer boxes were widened as well (trial in runs/lanes-6.rst).
 source flow/trunk_guides.tcl
 set block [ord::get_db_block]
 lassign [clock_network_nets $block] trunk_nets leaf_nets
 lassign [lift_trunk_guides $block $trunk_nets $clock_trunk_layers] lifted_nets lifted_boxes
 puts "trunk guides: $lifted_boxes gcell boxes of $lifted_nets of [llength $trunk_nets] trunk nets moved to the trunk layers"
+puts "trunk guides: [widen_trunk_guides $block $trunk_nets $clock_trunk_layers] boxes on the trunk layers widened by a gcell"
 # The router counts its passes from 0, so the last one is one less than
 # their number.
 set last_pass [expr {$droute_passes - 1}]

@@ -102,6 +102,61 @@ proc lift_trunk_guides {block nets trunk_range} {
     return [list $nets_changed $boxes_moved]
 }
 
+# Each guide box of a trunk net on a trunk layer is widened by one gcell on
+# both sides across its layer's preferred direction. Where a lane register
+# file's word trees gather, their vias to M6 take the M5 tracks inside a
+# one-gcell guide column, and a trunk run on M5 stepped round each of them
+# on M4 (pairs of M4 jogs a worker apart, at the column's edge). Routed
+# alone on lanes-5's global-route database with the lifted guides, the
+# trunk nets left 313 nets with 547.0 um of wire below M5 beyond pin access
+# on one-gcell columns and 218 nets with 227.2 um on widened ones (trial in
+# runs/lanes-6.rst). Returns the number of boxes widened.
+proc widen_trunk_guides {block nets trunk_range} {
+    set tech [[ord::get_db] getTech]
+    lassign [split $trunk_range -] bottom top
+    set low [[$tech findLayer $bottom] getRoutingLevel]
+    set high [[$tech findLayer $top] getRoutingLevel]
+    set grid [$block getGCellGrid]
+    set step_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+    set step_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+    set die [$block getDieArea]
+    set widened 0
+    foreach net $nets {
+        set boxes {}
+        set changed 0
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            set box [$guide getBox]
+            set x0 [$box xMin]
+            set y0 [$box yMin]
+            set x1 [$box xMax]
+            set y1 [$box yMax]
+            set level [$layer getRoutingLevel]
+            if {$level >= $low && $level <= $high} {
+                if {[$layer getDirection] eq "VERTICAL"} {
+                    set x0 [expr {max([$die xMin], $x0 - $step_x)}]
+                    set x1 [expr {min([$die xMax], $x1 + $step_x)}]
+                } else {
+                    set y0 [expr {max([$die yMin], $y0 - $step_y)}]
+                    set y1 [expr {min([$die yMax], $y1 + $step_y)}]
+                }
+                incr widened
+                set changed 1
+            }
+            lappend boxes [list $layer $x0 $y0 $x1 $y1]
+        }
+        if {!$changed} {
+            continue
+        }
+        $net clearGuides
+        foreach entry $boxes {
+            lassign $entry layer x0 y0 x1 y1
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+    }
+    return $widened
+}
+
 # Indices of the gcells that the span from low to high (exclusive) covers,
 # on a grid given by its lines
 proc gcell_span {lines low high} {
