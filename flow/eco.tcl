@@ -86,10 +86,11 @@ proc try_repair {label command} {
     }
 }
 try_repair "slew repair" {repair_design -slew_margin $eco_slew_margin_pct -verbose}
-try_repair "setup repair" {repair_timing -setup -max_iterations 300 -verbose}
+try_repair "setup repair" {repair_timing -setup -setup_margin $eco_setup_margin_ps -max_iterations 300 -verbose}
 delay_scan_inputs eco_hold_pin
 unset_dont_use [get_lib_cells HB*]
-try_repair "hold repair" {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent -verbose}
+try_repair "hold repair" {repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps \
+    -max_buffer_percent $eco_hold_buffer_percent -verbose}
 set_dont_use [get_lib_cells HB*]
 delay_scan_inputs eco_hold_pin_left
 
@@ -357,6 +358,7 @@ if {$eco_neighbour_um >= 0} {
 }
 
 set rerouted {}
+set wireless 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
@@ -364,6 +366,13 @@ foreach net [$block getNets] {
     set name [$net getName]
     set clock [expr {[$net getSigType] eq "CLOCK"}]
     set touched [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+    # The repair can leave a net with its pins as before but without its
+    # wire (52 such nets in the first round of run lanes-6, a register-file
+    # leaf net among them): it is routed again like the changed ones.
+    if {!$touched && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set touched 1
+        incr wireless
+    }
     if {!$touched} {
         foreach iterm [$net getITerms] {
             set inst_name [[$iterm getInst] getName]
@@ -388,7 +397,7 @@ set kinds {new 0 resized 0 moved 0}
 foreach kind [dict values $changed_cells] {
     dict incr kinds $kind
 }
-puts "eco: cells $kinds, [dict size $neighbours] cells beside them, [llength $rerouted] nets routed again"
+puts "eco: cells $kinds, [dict size $neighbours] cells beside them, [llength $rerouted] nets routed again, $wireless of them left without a wire by the repair"
 
 global_route -end_incremental -congestion_report_file $stage_dir/${eco_stage}_congestion.rpt \
     -congestion_iterations $congestion_passes

@@ -238,6 +238,12 @@ set congestion_passes 10
 set eco_repair 1
 set eco_hold_margin_ps 5
 set eco_hold_buffer_percent 2
+# Setup margin of the ECO's setup repair, and the setup slack that its hold
+# repair leaves. In run lanes-6 the last round met setup at +3.1 ps on its
+# own extraction, and sign-off read -1.9 ps on one input path (prs_ready
+# into the pressure egress count), behind a 139 ps hold cell that the hold
+# repair had put there.
+set eco_setup_margin_ps 10
 # Distance from a changed cell within which the other cells' nets are
 # routed again (eco.tcl, NEIGHBOURS), or -1 for none. At 1 um the trial on
 # run lanes-3 routed 19,438 nets again in place of 3,309, and the router's
