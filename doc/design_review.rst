@@ -175,9 +175,11 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        leaf nets no longer detour around an overflow.
      - core skew script on the final database of run lanes-5: 64.3 ps at
        SS, 58.5 ps at TT and 57.7 ps at FF (81.7, 59.2 and 48.5 ps in
-       lanes-4), skew met; clock pin slew (39 pins over 60 ps at TT, all on
-       a leaf net that the second ECO round's route rerouted) and the trunk
-       item (389 trunk nets below M5) open
+       lanes-4), skew met; on run lanes-6 84.0, 75.8 and 71.7 ps, open at
+       SS, and clock pin slew 20 pins over 60 ps at TT (39 on lanes-5), all
+       on a register-file leaf net that the first ECO round left without a
+       wire and its incremental global route sent to the die's edge; the
+       trunk item (381 trunk nets below M5 on lanes-6) open
    * - P4
      - One detailed-route pass left 91,472 violations, which became 2,270
        shorts in the GDS.
@@ -189,7 +191,8 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        after the first);
        sign-off ``lvs``, ``drc`` and ``routing`` found no short, no marker
        beyond the stock classes and no routing rule item on lanes-4 after
-       its ECO and on lanes-5 after both ECO rounds
+       its ECO, on lanes-5 after both ECO rounds and on lanes-6 after its
+       three (routes clean after 8, 5 and 4 passes)
    * - P5
      - Func mode timed the scan lockup latches into the fabric stages at
        -410.9 ps, since the func SDC left the fabric clock's relation to the
@@ -205,9 +208,11 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        ``constrained``, ``exceptions`` and ``sdc`` pass and no lockup path
        misses; full sign-off of run lanes-4, where hold is met in both
        modes (worst +1.6 ps at FF); full sign-off of run lanes-5, where
-       ``scan_out[5]`` misses shift-mode output hold by 60.6 ps at SS (its
-       chain ends on a fabric flop; open, the flow's ECO now takes that
-       budget)
+       ``scan_out[5]`` missed shift-mode output hold by 60.6 ps at SS (its
+       chain ends on a fabric flop); full sign-off of run lanes-6, whose
+       ECO takes that budget: output hold met in both modes (``scan_out[5]``
+       +66.5 ps at SS in shift mode), ``constrained``, ``exceptions`` and
+       ``sdc`` pass
    * - P6
      - The host port's crossing entries matched nothing, since ``clk`` and
        ``ctl_clk`` are declared related, and two constant AXI response bits

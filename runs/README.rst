@@ -154,3 +154,11 @@ that decided something has its own record beside this file.
      - 0 (ten extra passes)
      - 0 after 11 passes; both ECO routes clean (8 and 10 passes)
      - 16,572 (final database, sign-off)
+   * - lanes-6
+     - lanes-5's detailed route with three new ECO rounds (cells new 2,210, 190 and 8), only the first editing the clock and each route keeping the wires of the clock nets that it does not route again; sign-off: SIGNOFF FAIL on slack (one setup endpoint), clocks and electrical, hold met in both modes; core skew 84.0 ps at SS
+     - -1.9 (sign-off; -52.3 routed before the first ECO round)
+     - -1.9 (sign-off, 1 endpoint)
+     - +4.6 (FF, sign-off)
+     - 0 (lanes-5's global route)
+     - 0 after lanes-5's 11 passes; the three ECO routes clean (8, 5 and 4 passes)
+     - 16,526 (final database, sign-off)
