@@ -358,7 +358,6 @@ if {$eco_neighbour_um >= 0} {
 }
 
 set rerouted {}
-set wireless 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
@@ -366,13 +365,6 @@ foreach net [$block getNets] {
     set name [$net getName]
     set clock [expr {[$net getSigType] eq "CLOCK"}]
     set touched [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
-    # The repair can leave a net with its pins as before but without its
-    # wire (52 such nets in the first round of run lanes-6, a register-file
-    # leaf net among them): it is routed again like the changed ones.
-    if {!$touched && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        set touched 1
-        incr wireless
-    }
     if {!$touched} {
         foreach iterm [$net getITerms] {
             set inst_name [[$iterm getInst] getName]
@@ -397,10 +389,36 @@ set kinds {new 0 resized 0 moved 0}
 foreach kind [dict values $changed_cells] {
     dict incr kinds $kind
 }
-puts "eco: cells $kinds, [dict size $neighbours] cells beside them, [llength $rerouted] nets routed again, $wireless of them left without a wire by the repair"
+puts "eco: cells $kinds, [dict size $neighbours] cells beside them, [llength $rerouted] nets routed again"
 
-global_route -end_incremental -congestion_report_file $stage_dir/${eco_stage}_congestion.rpt \
-    -congestion_iterations $congestion_passes
+# INCREMENTAL GLOBAL ROUTE
+# On the tile's full capacity the incremental route sent single nets round
+# the crowded places: in the first round of run lanes-6 a register-file
+# flop's output to four loads within 24 um got 157 um of guide, up over a
+# parameter bank and back. With infinite capacity the same round gave it
+# under 46 um, with the same share of each layer over all the nets to route
+# (trial in runs/lanes-6.rst); the detailed router resolves the crowding.
+global_route -end_incremental -infinite_cap
+
+# The incremental route also reroutes nets that the round did not change,
+# and takes their wires: 52 nets in the first round of run lanes-6, among
+# them the register-file leaf net that then missed the clock slew limit.
+# They are routed again with the others, and counted.
+set rerouted_names {}
+foreach name $rerouted {
+    dict set rerouted_names $name 1
+}
+set wireless 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $rerouted_names [$net getName]]} {
+        continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend rerouted [$net getName]
+        incr wireless
+    }
+}
+puts "eco: $wireless more nets lost their wires to the incremental global route, [llength $rerouted] nets to route"
 
 # FILL
 set fillers {}
