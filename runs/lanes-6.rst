@@ -262,15 +262,52 @@ to 68 um. It had 68 um of wire after the detailed route; on the final
 database it has about 170 um, down M5 at x 65.8 um to the die's lower
 edge (y 1.9 um), along M4 and back up M3 and M5. The net is not among
 the 4,461 nets that the first round listed to route again, yet it had no
-wire in the round's placed database: the round's repair had left it
-without one while its pins stayed as they were. A probe of that
-database counted 52 such nets, listed nowhere. The route then followed
-the round's incremental global route, which had given the net that
-detour in its guides.
+wire in the round's placed database. A probe of that database counted 52
+such nets, listed nowhere; a rerun of the round's repair in a build
+folder of its own counted none of them before its incremental global
+route and 42 after it: the incremental route reroutes nets that the round
+did not change and takes their wires, and the detailed route then
+follows their new guides. The word-43 leaf net's guides ran down to the
+die's lower edge (159 um of guide for a half-perimeter of 45 um).
 
-The same guides explain the slew nets: of the 4,461 listed nets, 26 have
-guides longer than twice their pins' half-perimeter plus 20 um
-(``net24716`` 225 um of guide for 81 um, the register-file flop output
-``_004105_`` 157 um for 24 um) and 60 longer than 1.5 times plus 10 um.
-Commit 7bee7e9 lists the nets that the repair leaves without a wire with
-the others, so that the route and its records count them.
+The round's guides also carry the slew nets. Of the 4,461 listed nets, 26
+have guides longer than twice their pins' half-perimeter plus 20 um; for
+a net of many pins that measure is no detour (``net24716``, 225 um of
+guide for 21 loads over 34 by 47 um, is about what a Steiner tree of
+such loads takes), but for the register-file flop output ``_004105_``,
+157 um of guide for four pins within 24 um, it is. The GR stage's guides
+of the 2,251 of these nets that existed then came to 1.16 times their
+half-perimeters in total, the round's guides of all 4,461 to 1.27 times.
+
+Commit 7bee7e9 first counted nets without a wire before the incremental
+route, where there are none; commit cf28a71 counts and lists them after
+it.
+
+Trial: the incremental global route on infinite capacity
+--------------------------------------------------------
+
+The first round's repair ran again twice in build folders of their own
+on lanes-5's routed database and its extraction (4 threads, about 18
+minutes each): once with the flow's layer adjustments left out of the
+session, once with ``global_route -end_incremental -infinite_cap``. A
+probe summed each listed net's guide boxes (their length beyond one
+gcell) against the half-perimeter of its pins:
+
+.. code-block:: text
+
+   round as in lanes-6        4,461 nets  39,098 um of guide  26 over 2x+20 um  _004105_ 157 um  word-43 leaf 159 um
+   no layer adjustment        4,461 nets  39,098 um           26                157 um           159 um
+   infinite capacity          4,505 nets  40,679 um           28                under 46 um      115 um
+
+The layer adjustments change nothing in the incremental route. On
+infinite capacity the flop output takes a direct guide and the leaf net
+a shorter one, and the guides of all listed nets split among the layers
+as before (M2 7,925 um, M3 8,059, M4 6,055, M5 9,827, M6 4,357, M7 4,456
+against 8,033, 7,909, 5,781, 9,653, 4,262 and 4,587). The infinite-
+capacity run also carried commit 7bee7e9's setup margin (2,213 new cells,
+setup +11.6 ps on its estimates); it still lost 42 unlisted nets' wires,
+14 of them word-tree nets of lane 0's register file. Commit cf28a71 routes
+the ECO's nets on infinite capacity; whether the detailed router takes
+the crowding that the global route no longer avoids is for the next
+run's routes to show. Why the incremental route reroutes nets that did
+not change was not traced.
