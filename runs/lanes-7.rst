@@ -1,0 +1,55 @@
+lanes-7: trunk guides on the trunk layers, and the ECO with slew split
+=====================================================================
+
+Run lanes-7 takes lanes-5's build folder through its global route (same
+keys from synthesis to ``10_route_global``, copied) and runs the flow
+from the detailed route on, in a clone of the repository at eight
+threads:
+
+* the detailed route with the trunk nets' guides lifted off M2 to M4
+  outside their pins' gcells (commit d028e70) and their trunk-layer boxes
+  widened by a gcell (commit bad49a4);
+* the ECO with the slew split (commit cb9427d), a 10 ps setup margin
+  (commit 7bee7e9) and its incremental global route on infinite capacity
+  (commit cf28a71), from commit 4ab04e6 on.
+
+Detailed route
+--------------
+
+The route started at 15:16 on 2026-12-26 (commit bad49a4) and ran beside
+run lanes-6's ECO and sign-off, paused while lanes-6 ran a detailed route
+or its sign-off (about 1 h 50 min of running in 2 h 38 min):
+
+.. code-block:: text
+
+   trunk guides: 2883 gcell boxes of 111 of 1245 trunk nets moved to the trunk layers
+   trunk guides: 19959 boxes on the trunk layers widened by a gcell
+
+and counted, pass by pass,
+
+.. code-block:: text
+
+   60,598  14,408  13,183  1,154  219  91  41  34  34  0
+
+ending with no violation after 10 passes (22.3 GB at its peak), against
+lanes-5's 11 passes (59,528 after the first). The conformance script on
+this database (``scripts/conformance.tcl`` with ``STAGE=routed``):
+
+.. code-block:: text
+
+   FAIL 262 clock trunk nets with 241.97 um of wire and 1003 via landings below M5 beyond pin access (pin access 1941.46 um, 32721 landings)
+
+against 374 nets and 1,666.52 um on lanes-5's detailed route. A probe
+that lists each shape outside the pins' 1 um margin found 1,611 of them,
+none over 3.0 um long: 179.6 um on 177 word-tree nets of the lane
+register files, 18.9 um on 18 nets of the core tree, 10.5 um on 37 other
+word trees and 31.3 um on 31 other nets; 846 of them are M4 via landings
+and 442 M4 wires, the jogs round the crowded M5 tracks where a register
+file's word trees gather.
+
+ECO
+---
+
+The ECO's first round started after the detailed route at commit
+4ab04e6 (``make views THREADS=8`` and then ``make signoff THREADS=8
+SIGNOFF_FLAGS="-j 12 --record"``).
