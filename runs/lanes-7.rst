@@ -53,3 +53,33 @@ ECO
 The ECO's first round started after the detailed route at commit
 4ab04e6 (``make views THREADS=8`` and then ``make signoff THREADS=8
 SIGNOFF_FLAGS="-j 12 --record"``).
+On the detailed route's extraction, before the ECO:
+
+.. code-block:: text
+
+   routed: SS setup worst -51.7 ps
+   routed: SS hold worst -17.0 ps
+   routed: FF hold worst -24.7 ps
+   routed: 153 slew and 0 capacitance violations
+   clk spread at SS before trim round 0: 78.0 ps
+
+(lanes-5's route read -52.3, -9.8 and -16.0 ps, 92 slew violations and
+82.6 ps). The first round's repair (18:02 to 18:20):
+
+.. code-block:: text
+
+   eco clk trim: 7 buffers
+   eco_hold_pin: 247 scan inputs given a delay cell
+   [INFO RSZ-0032] Inserted 1452 hold buffers.
+   slew drivers resized: 54 of 54
+   slew split: 0 buffers on 0 nets
+   repaired: SS setup worst 10.2 ps
+   repaired: SS hold worst 8.2 ps
+   repaired: FF hold worst 3.9 ps
+   repaired: 0 slew and 0 capacitance violations
+   eco: cells new 2111 resized 68 moved 0, 0 cells beside them, 4278 nets routed again
+   eco: 115 more nets lost their wires to the incremental global route, 4393 nets to route
+
+The first attempt of its route stopped at a pin without access point
+(DRT-1231, ``gen_lane[2].u_lane.u_rf.g_word[33]`` bit 10's D pin).
+
