@@ -1,5 +1,5 @@
 lanes-7: trunk guides on the trunk layers, and the ECO with slew split
-=====================================================================
+======================================================================
 
 Run lanes-7 takes lanes-5's build folder through its global route (same
 keys from synthesis to ``10_route_global``, copied) and runs the flow
