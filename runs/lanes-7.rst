@@ -81,5 +81,10 @@ On the detailed route's extraction, before the ECO:
    eco: 115 more nets lost their wires to the incremental global route, 4393 nets to route
 
 The first attempt of its route stopped at a pin without access point
-(DRT-1231, ``gen_lane[2].u_lane.u_rf.g_word[33]`` bit 10's D pin).
+(DRT-1231, ``gen_lane[2].u_lane.u_rf.g_word[33]`` bit 10's D pin, in the
+first pass), and so did the second (``gen_lane[0].u_lane.u_rf.g_word[62]``
+bit 6's D pin, the pin of lanes-6's first attempt). The third attempt was
+in its first pass (11,524 violations at 80%) when the session's stop
+ended the run; the round's route reruns from the round's placed database,
+whose key is kept, in the next session.
 
