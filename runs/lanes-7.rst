@@ -85,6 +85,6 @@ The first attempt of its route stopped at a pin without access point
 first pass), and so did the second (``gen_lane[0].u_lane.u_rf.g_word[62]``
 bit 6's D pin, the pin of lanes-6's first attempt). The third attempt was
 in its first pass (11,524 violations at 80%) when the session's stop
-ended the run; the round's route reruns from the round's placed database,
-whose key is kept, in the next session.
+ended the run; the stage (repair and route) runs again from its repair in
+the next session, on the kept detailed route and its extraction.
 
