@@ -398,16 +398,38 @@ puts "eco: cells $kinds, [dict size $neighbours] cells beside them, [llength $re
 # parameter bank and back. With infinite capacity the same round gave it
 # under 46 um, with the same share of each layer over all the nets to route
 # (trial in runs/lanes-6.rst); the detailed router resolves the crowding.
-global_route -end_incremental -infinite_cap
-
-# The incremental route also reroutes nets that the round did not change,
-# and takes their wires: 52 nets in the first round of run lanes-6, among
-# them the register-file leaf net that then missed the clock slew limit.
-# They are routed again with the others, and counted.
+# The incremental route also reroutes the nets of every cell that repair
+# resized or moved and then put back, as its trials do, and takes their
+# wires: 115 nets in the first round of run lanes-7, 36 of them clock nets,
+# and in run lanes-6 the register-file leaf net that then missed the clock
+# slew limit. In a probe on lanes-7's detailed route, a register-file flop
+# given another cell and its own back before the route lost the wires of
+# all five of its nets; a second one, whose nets' wires were detached across
+# the route and attached after it, kept them. So the wire of every net that
+# the round does not route again is detached across the route.
 set rerouted_names {}
 foreach name $rerouted {
     dict set rerouted_names $name 1
 }
+set detached {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $rerouted_names [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        lappend detached $net $wire
+    }
+}
+global_route -end_incremental -infinite_cap
+foreach {net wire} $detached {
+    $wire attach $net
+}
+puts "eco: [expr {[llength $detached] / 2}] wires of nets not routed again kept across the incremental global route"
+
+# A net that still has no wire is routed again with the others, and
+# counted.
 set wireless 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $rerouted_names [$net getName]]} {
