@@ -405,15 +405,20 @@ puts "eco: cells $kinds, [dict size $neighbours] cells beside them, [llength $re
 # slew limit. In a probe on lanes-7's detailed route, a register-file flop
 # given another cell and its own back before the route lost the wires of
 # all five of its nets; a second one, whose nets' wires were detached across
-# the route and attached after it, kept them. So the wire of every net that
-# the round does not route again is detached across the route.
+# the route and attached after it, kept them. So the clock nets that the
+# round does not route again have their wires detached across the route.
+# With every such net's wire detached (97,049 nets), the first round of
+# lanes-7 stood in the route's maze stage for 34 minutes on one thread and
+# was stopped; in a probe with 500 cells given another cell and their own
+# back, the route took a second with the 3,603 clock nets' wires detached.
+# Signal nets that lose their wires are routed again with the others.
 set rerouted_names {}
 foreach name $rerouted {
     dict set rerouted_names $name 1
 }
 set detached {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $rerouted_names [$net getName]]} {
+foreach net [concat {*}[clock_network_nets $block]] {
+    if {[dict exists $rerouted_names [$net getName]]} {
         continue
     }
     set wire [$net getWire]
@@ -426,7 +431,7 @@ global_route -end_incremental -infinite_cap
 foreach {net wire} $detached {
     $wire attach $net
 }
-puts "eco: [expr {[llength $detached] / 2}] wires of nets not routed again kept across the incremental global route"
+puts "eco: [expr {[llength $detached] / 2}] clock nets not routed again kept their wires across the incremental global route"
 
 # A net that still has no wire is routed again with the others, and
 # counted.
