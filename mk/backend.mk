@@ -55,12 +55,30 @@ $(STAGES)/11_route_detail.odb: $(STAGES)/11_route_detail.key $(STAGES)/10_route_
 # up to eco_route_attempts (settings.tcl).
 ECO_ROUTE_ATTEMPTS := $(shell sed -n 's/^set eco_route_attempts //p' $(SETTINGS))
 
+# A round whose repair runs again after a stop, and lists the same nets to
+# route as before, gives the same placement at the same thread count, and
+# its route would stop at the same pins again: in run lanes-7 the first
+# round's first two attempts stopped at the same two pins in two sessions,
+# 12 and 16 minutes each. The attempts of the run before that stopped at
+# such a pin are then kept, and the route goes on from the first attempt
+# that did not; a round that lists other nets starts from its first.
 # $(1) the stage, $(2) the stage before it, $(3) that stage's extraction
 define eco_round
+	if [ -f $(STAGES)/$(1)_nets.txt ]; then cp $(STAGES)/$(1)_nets.txt $(STAGES)/$(1)_nets.before; \
+	else rm -f $(STAGES)/$(1)_nets.before; fi
 	ECO_FROM=$(2) ECO_STAGE=$(1) ECO_SPEF=$(3) $(OPENROAD) flow/eco.tcl > $(STAGES)/$(1).log 2>&1 \
 		|| (tail -20 $(STAGES)/$(1).log; exit 1)
-	rm -f $(STAGES)/$(1)_route_*.log
-	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	first=1; \
+	if cmp -s $(STAGES)/$(1)_nets.txt $(STAGES)/$(1)_nets.before; then \
+	    while grep -q 'DRT-1231' $(STAGES)/$(1)_route_$$first.log 2>/dev/null; do first=$$((first + 1)); done; \
+	    echo "$(1): the same nets to route as before, route attempts 1 to $$((first - 1)) kept"; \
+	fi; \
+	for log in $(STAGES)/$(1)_route_*.log; do \
+	    number=$${log##*_route_}; number=$${number%.log}; \
+	    if [ "$$number" -ge "$$first" ] 2>/dev/null; then rm -f "$$log"; fi; \
+	done; \
+	rm -f $(STAGES)/$(1)_nets.before; \
+	for attempt in $$(seq $$first $(ECO_ROUTE_ATTEMPTS)); do \
 	    log=$(STAGES)/$(1)_route_$$attempt.log; \
 	    ECO_STAGE=$(1) ECO_ATTEMPT=$$attempt $(OPENROAD) flow/eco_route.tcl > $$log 2>&1 && exit 0; \
 	    grep -q 'DRT-1231' $$log || { tail -20 $$log; exit 1; }; \
