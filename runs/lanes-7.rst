@@ -11,7 +11,9 @@ threads:
   widened by a gcell (commit bad49a4);
 * the ECO with the slew split (commit cb9427d), a 10 ps setup margin
   (commit 7bee7e9) and its incremental global route on infinite capacity
-  (commit cf28a71), from commit 4ab04e6 on.
+  (commit cf28a71), from commit 4ab04e6 on, and with the clock nets'
+  wires kept across that route (commit 888bd0c) from the first round's
+  third start on.
 
 Detailed route
 --------------
@@ -85,6 +87,96 @@ The first attempt of its route stopped at a pin without access point
 first pass), and so did the second (``gen_lane[0].u_lane.u_rf.g_word[62]``
 bit 6's D pin, the pin of lanes-6's first attempt). The third attempt was
 in its first pass (11,524 violations at 80%) when the session's stop
-ended the run; the stage (repair and route) runs again from its repair in
-the next session, on the kept detailed route and its extraction.
+ended the run.
 
+The incremental global route's lost wires
+-----------------------------------------
+
+Of the 115 nets whose wires the round's incremental global route took,
+36 were clock nets (word and leaf nets of the lane register files among
+them), the kind of net whose new route failed clock slew and core skew
+on lanes-6. A probe on this run's detailed route (one session at four
+threads): a lane 0 register-file flop given another cell
+(``SDFHx2_ASAP7_75t_L``) and its own back after ``global_route
+-start_incremental`` lost the wires of all five of its nets (clock, D,
+QN, SE, SI) to ``global_route -end_incremental``; a lane 1 flop treated
+the same way, whose nets' wires were detached (``dbWire detach``) across
+the route and attached after it, kept all five. Repair tries cells and
+takes them back, so the route reroutes nets that the round leaves as
+they were. A second probe detached the wires of 2,426 unchanged signal
+nets across an incremental route with no change: the route took 12 s
+and changed none of their guides.
+
+Commit 45d99fc detached the wire of every net that the round does not
+route again (97,049 nets) across the route. The first round's repair ran
+again from its start at that commit (20:19) and came to the same cells
+(2,111 new, 68 resized, 4,278 nets to route), but its incremental route
+then stood in the router's maze stage on one thread for 34 minutes and
+was stopped. Why is not traced: in a probe with 500 cells given another
+cell and their own back, the route took under a second with every net's
+wire detached, and a second with the 3,603 clock nets' wires detached
+(995 signal nets then lost theirs). Commit 888bd0c detaches the clock
+nets' wires alone, and the round ran again from its start at that
+commit (21:09):
+
+.. code-block:: text
+
+   eco: cells new 2111 resized 68 moved 0, 0 cells beside them, 4278 nets routed again
+   eco: 3580 clock nets not routed again kept their wires across the incremental global route
+   eco: 79 more nets lost their wires to the incremental global route, 4357 nets to route
+
+with the repair's figures as above. No clock net lost its wire.
+
+Its route stopped at a pin without access point (DRT-1231) in each of
+its first four attempts, each time at a register flop's pin on a net
+that the round had not listed, within 2.3 um of a new hold cell:
+
+.. code-block:: text
+
+   attempt 1  gen_lane[2].u_lane.u_rf.g_word[33] bit 10, D    first pass at 70%, 21:27 to 21:51
+   attempt 2  gen_lane[0].u_lane.u_rf.g_word[62] bit 6, D     first pass at 90%, to 22:15
+   attempt 3  u_chan_load.u_buffer.g_word[9] bit 13, SE       second pass (first 13,648), to 22:55
+   attempt 4  gen_lane[2].u_lane.u_rf.g_word[9] bit 28, SE    second pass (first 13,656), to 23:38
+
+the first two at the pins of the attempts of the session before. A probe
+ran pin access alone (``pin_access``, four threads, 387 s) on the
+round's placement: every one of the 381,534 signal pins of standard cells
+had a preferred access point, and those of the first three stopped pins
+were the same as on the detailed route before the round. Why the router
+finds none at those pins is not traced. Commit 0f5e7d7 keeps the
+attempts that stopped at such a pin when a round's repair runs again and
+lists the same nets (the build rule alone, no stage key changes), so
+that a resumed round goes on from its next attempt; this run's make
+predates it. Attempt 5 started at 23:38.
+
+Trials on the trunk residue
+---------------------------
+
+Two trials routed the trunk nets alone (every other net's guides cleared)
+on this run's global-route database at four threads, to see whether the
+residue of the detailed route moves with the trunk layers' use. The
+probe of lanes-6's trial (each trunk shape below M5 with its distance to
+the nearest pin of its net) measured each.
+
+*Vertical runs on M7.* The lift moved every guide box below M5, and every
+M5 box outside the pins' gcells, to M7 for vertical runs and M6 for
+horizontal ones, so that a run stepping round a via on its own layer
+steps on another trunk layer; then the widening as in the flow. Four
+passes (1,334 32 4 0) in 24 minutes:
+
+.. code-block:: text
+
+   flow's lift and widening   218 nets  227.75 um below M5 beyond pin access  898 shapes  (M4 175.6, M3 27.8, M2 24.4)
+   vertical runs on M7        196 nets  337.24 um                              635 shapes  (M4 150.2, M3 146.9, M2 40.1)
+
+Fewer nets and shapes, but more wire: the router took vertical runs of
+up to 3.7 um on M3 beside the pins instead of climbing to M7. Not taken.
+
+*Routing layers M5 to M7.* With ``detailed_route -bottom_routing_layer
+M5`` the router stops at once (DRT-0509: the option has given way to
+``set_routing_layers``). With ``set_routing_layers -signal M5-M7 -clock
+M5-M7``, pin access found an access point for every pin (none without),
+but the first pass could not reach the pins on M1 from M5 (145 DRT-0255
+messages, maze route finds no path, in its first minutes), and the trial
+was stopped. Neither the router's options (``help detailed_route``) nor the
+database's net commands offer a lowest layer for one net.
