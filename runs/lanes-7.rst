@@ -137,17 +137,52 @@ that the round had not listed, within 2.3 um of a new hold cell:
    attempt 2  gen_lane[0].u_lane.u_rf.g_word[62] bit 6, D     first pass at 90%, to 22:15
    attempt 3  u_chan_load.u_buffer.g_word[9] bit 13, SE       second pass (first 13,648), to 22:55
    attempt 4  gen_lane[2].u_lane.u_rf.g_word[9] bit 28, SE    second pass (first 13,656), to 23:38
+   attempt 5  gen_lane[2].u_lane.u_rf.g_word[20] bit 0, D     third pass (first 13,695, second 1,485), to 00:25
 
 the first two at the pins of the attempts of the session before. A probe
 ran pin access alone (``pin_access``, four threads, 387 s) on the
 round's placement: every one of the 381,534 signal pins of standard cells
 had a preferred access point, and those of the first three stopped pins
-were the same as on the detailed route before the round. Why the router
-finds none at those pins is not traced. Commit 0f5e7d7 keeps the
+were the same as on the detailed route before the round. A second probe
+compared each pin of the nets that the round leaves as routed with its
+net's wire on the detailed route: on 245,346 of 367,460 such pins no
+wire or via shape covers the pin's preferred access point, the four
+stopped pins among them, so where a wire meets its pin tells nothing of
+a stop. Why the router finds no access point at those pins is not
+traced. Commit 0f5e7d7 keeps the
 attempts that stopped at such a pin when a round's repair runs again and
 lists the same nets (the build rule alone, no stage key changes), so
 that a resumed round goes on from its next attempt; this run's make
-predates it. Attempt 5 started at 23:38.
+predates it. Attempt 6 started at 00:25, was paused (SIGSTOP) in its
+second pass from 00:56 to 01:07 for the trial below, and ended clean
+after 10 passes at 01:22:
+
+.. code-block:: text
+
+   13,706  1,498  959  43  13  11  6  3  3  0
+
+   after eco: SS setup worst -20.9 ps
+   after eco: SS hold worst 6.9 ps
+   after eco: FF hold worst -5.8 ps
+   after eco: 27 slew and 0 capacitance violations
+
+(on its own extraction; the second round repairs what is left). Of the
+3,580 clock nets that kept their wires, 3,520 have the same wire length
+on the round's database as on the detailed route, and 60 changed by
+-8% to +32% (57 within 20%); how the router changed them with their
+wires marked fixed is not traced. The
+second round (``13_eco``) started at 01:27 and was running at the
+session's stop.
+
+*Trial: unchanged nets fixed.* If the stops came from the router ripping
+up nets that the round left as routed, fixing those nets' wires for the
+route, as the clock nets' are, would end them. A trial route of the
+round's placement (first attempt's nets, four threads) marked the wires
+of all 94,803 nets that the round does not route again fixed. It
+stopped at DRT-1231 at the first attempt's pin
+(``gen_lane[2].u_lane.u_rf.g_word[33]`` bit 10's D pin) in its first
+pass at 60%, as the first attempt did: the router reaches that pin with
+its net fixed, so the stops do not come from ripping nets up.
 
 Trials on the trunk residue
 ---------------------------
