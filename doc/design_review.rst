@@ -178,8 +178,10 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        lanes-4), skew met; on run lanes-6 84.0, 75.8 and 71.7 ps, open at
        SS, and clock pin slew 20 pins over 60 ps at TT (39 on lanes-5), all
        on a register-file leaf net whose wire the first ECO round's
-       incremental global route took and sent to the die's edge; the
-       trunk item (381 trunk nets below M5 on lanes-6) open
+       incremental global route took and sent to the die's edge (the
+       ECO keeps the unchanged clock nets' wires across that route since
+       commit 888bd0c, run lanes-7, not yet signed off); the trunk item
+       (381 trunk nets below M5 on lanes-6) open
    * - P4
      - One detailed-route pass left 91,472 violations, which became 2,270
        shorts in the GDS.
