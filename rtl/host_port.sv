@@ -185,7 +185,10 @@ module host_port #(
 
     // SEQUENCE
     // The state banks share one write address, so any store write holds a
-    // host write off.
+    // host write off. The front end reads the parameter banks in every cycle
+    // of a channel's computation, so prm_en also holds compliance accesses
+    // off while it lasts: the compliance unit reads a found segment word
+    // again for the capacitance, and the channel must see one version of it.
     always_comb begin
         if (op_state && op_write) begin
             conflict = st_wr_en != '0;
@@ -194,7 +197,7 @@ module host_port #(
         end else if (op_prm) begin
             conflict = prm_en;
         end else begin
-            conflict = cmp_en[cmp_bank];
+            conflict = cmp_en[cmp_bank] || prm_en;
         end
     end
 
@@ -320,7 +323,7 @@ module host_port #(
     for (genvar w = 0; w < 4; w++) begin : g_cmp
         logic host_access;
 
-        assign host_access = do_bank && op_cmp && cmp_bank == 2'(w);
+        assign host_access = do_bank && op_cmp && cmp_bank == 2'(w) && !prm_en;
         assign cmp_bank_en[w] = cmp_en[w] || host_access;
         assign cmp_bank_we[w] = host_access && op_write && !cmp_en[w];
         assign cmp_bank_addr[8*w +: 8] = cmp_en[w] ? cmp_addr[8*w +: 8] : cmp_row;
