@@ -322,8 +322,11 @@ and the parameter banks four.
 Where requests meet:
 
 * Host and solver on a single-port bank (parameter, compliance): the solver's
-  read goes first and the host access waits. A host write takes effect at the
-  channel's next load. A channel record that spans several bank words can be
+  read goes first and the host access waits. A compliance access also waits
+  while the front end works on a channel, from the channel's first bank reads
+  until its coefficients are in the next-channel buffer, because the channel
+  reads the found segment word more than once and must see one version of it.
+  A host write takes effect at the channel's next load. A channel record that spans several bank words can be
   loaded with some words old and some new.
 * State writes are accepted only while STATUS.idle is 1. Otherwise they get
   SLVERR and change nothing. Setting run while a host write is in flight is

@@ -1011,7 +1011,10 @@ Bank access
 
 The host port arbitrates the banks that both the solver and the host reach.
 The solver always wins and is never stalled; a host access waits for a cycle
-without a solver request on that bank. The solver side presents:
+without a solver request on that bank. A compliance access waits for a cycle
+in which ``prm_en`` is low as well, since the load unit holds it through a
+channel's whole computation and the conductance unit reads the found segment
+words again for the capacitance. The solver side presents:
 
 .. list-table::
    :header-rows: 1
