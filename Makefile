@@ -12,7 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 export BUILD FLOW_HOME
 
-.PHONY: vectors test synth floorplan place ci-flow check cuts route-trial early clean FORCE
+.PHONY: vectors test synth floorplan place ci-flow check cuts cuts-bad route-trial early clean FORCE
 
 # MODEL AND TESTS
 vectors:
@@ -28,7 +28,7 @@ test:
 synth: $(STAGES)/1_synth.v
 floorplan: $(STAGES)/6_pdn.odb
 place: $(STAGES)/report_placed.txt
-ci-flow: $(STAGES)/7_stitch.odb check cuts
+ci-flow: $(STAGES)/7_stitch.odb check cuts cuts-bad
 
 # STAGE KEYS
 # A stage reruns when its key changes, not when a new checkout gives its
@@ -114,9 +114,19 @@ check: $(STAGES)/7_place_global.odb scripts/check_floorplan.tcl
 	PLACED=$(STAGES)/7_place_global.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # The bank field's cut budget, on the floorplan and on the global placement.
+# Each report is printed after the run, so that the script's status is the
+# recipe's.
 cuts: $(STAGES)/5_pins.odb $(STAGES)/7_place_global.odb flow/cut_budget.tcl
-	CUT_STAGE=5_pins $(OPENROAD) flow/cut_budget.tcl | tee $(STAGES)/cut_budget_floorplan.txt
-	CUT_STAGE=7_place_global $(OPENROAD) flow/cut_budget.tcl | tee $(STAGES)/cut_budget_placed.txt
+	CUT_STAGE=5_pins $(OPENROAD) flow/cut_budget.tcl > $(STAGES)/cut_budget_floorplan.txt 2>&1; \
+		status=$$?; cat $(STAGES)/cut_budget_floorplan.txt; exit $$status
+	CUT_STAGE=7_place_global $(OPENROAD) flow/cut_budget.tcl > $(STAGES)/cut_budget_placed.txt 2>&1; \
+		status=$$?; cat $(STAGES)/cut_budget_placed.txt; exit $$status
+
+# The floorplan's budget on a share below its worst cut, where it must fail.
+cuts-bad: $(STAGES)/5_pins.odb flow/cut_budget.tcl
+	if CUT_STAGE=5_pins CUT_SHARE=0.30 $(OPENROAD) flow/cut_budget.tcl > $(STAGES)/cut_budget_bad.txt 2>&1; then \
+		cat $(STAGES)/cut_budget_bad.txt; echo "cut budget passed on a 30% share"; exit 1; fi
+	grep "a cut needs more than its share" $(STAGES)/cut_budget_bad.txt
 
 # A floorplan's global route on the detailed placement, before the clock tree.
 route-trial: $(STAGES)/8_place_detail.odb flow/route_trial.tcl

@@ -2,6 +2,10 @@ source flow/settings.tcl
 # The floorplan's budget is read before placement; on a placed stage the
 # cells count where they stand.
 set stage [expr {[info exists ::env(CUT_STAGE)] ? $::env(CUT_STAGE) : "5_pins"}]
+# A smaller share, for the check's negative case
+if {[info exists ::env(CUT_SHARE)]} {
+    set cut_share $::env(CUT_SHARE)
+}
 load_stage $stage
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
