@@ -112,24 +112,9 @@ issue per cycle), ``p_MC``, the discharge valve's ``dp`` and its ``q``, which is
 written in slot 219. The ``last`` word issues there, so 220 is the shortest
 length for this program.
 
-The sequencer overhead of 4 cycles per pass is our assumption for the lane's
-start, done and evaluator handshake. With it, the fixed-pass step takes about
-``ceil(128 / N) * (29 + 4 * (LEN + 4)) + 300`` cycles, where 300 covers the
-first channel's front end and the last record's drain.
-
-.. list-table:: Fixed-pass step estimate
-   :header-rows: 1
-
-   * - ``NUM_LANES``
-     - cycles
-   * - 3
-     - 38,871
-   * - 4
-     - 29,004
-   * - 5
-     - 23,622
-   * - 6
-     - 20,034
+The sequencer overhead of 4 cycles per pass is the lane's start, done and
+evaluator handshake. The specification (Throughput) gives the measured pass
+of ``LEN`` + 4 cycles and the step that follows from it.
 
 Checks
 ------

@@ -460,14 +460,74 @@ signed (two's complement) pedal codes. Beat i of a step is channel i's.
 Throughput
 ----------
 
-One pass of the program takes at most ``LEN`` cycles, which the model's
-schedule gives, plus a few cycles of sequencer overhead. The first pass of a
-channel adds the 29-cycle load. The step in fixed-pass mode then takes about
-``ceil(128 / NUM_LANES) * (29 + 4 * (LEN + overhead))`` cycles plus the first
-channel's front end and the last record's drain. The 256-cycle bound of one
-pass covers load, program and overhead, and at three lanes the step stays
-within 45,000 cycles. The measured figure is the workload's
-``FIGURE step_cycles``.
+The step is longest in fixed-pass mode, where every channel takes four
+passes, and two rates set it: that of the lanes and that of the front end.
+The cycle counts below are those of the sequencer in run ``workload``.
+
+* A lane holds a channel for 929 cycles. The first pass starts 32 cycles
+  after the dispatch, which include the 29 cycles of the load. Each pass
+  takes ``LEN`` + 4 = 224 cycles, the 220 cycles of the program (Reference
+  model, Schedule) and 4 cycles of start, done and evaluator handshake. The
+  store unit then takes the channel, and the lane is dispatched again in the
+  following cycle.
+* The front end prepares one channel at a time. It computes a channel in 140
+  cycles and starts the next only after the sequencer has streamed the
+  previous one into a lane, which takes 30 cycles. It therefore delivers at
+  most one channel every 170 cycles, and it delivers the first channel 141
+  cycles after the step starts.
+
+With ``N`` = ``NUM_LANES``, the lanes take the channels in rounds of ``N``,
+one round every 929 cycles, with the channels of a round 170 cycles apart.
+Channel 127 is therefore dispatched the larger of two bounds after channel 0:
+the lanes' bound, ``floor(127 / N) * 929 + (127 mod N) * 170`` cycles, and
+the front end's bound, ``127 * 170`` = 21,590 cycles. The step
+adds 141 cycles before the first dispatch, the last channel's 928 cycles in
+its lane and 16 cycles in which the store unit reads its results and puts its
+pressure record into the egress, so it takes
+
+``1,085 + max(floor(127 / N) * 929 + (127 mod N) * 170, 21,590)``
+
+cycles from the cycle in which it starts to the one in which it finishes
+(see :doc:`interface`, Pressure stream). The lanes set the step at three to
+five lanes. From six lanes on the front end sets it, because six lanes could
+take a channel every 155 cycles. In converging mode a channel that ends early
+frees its lane early, so the step is shorter.
+
+.. list-table:: Fixed-pass step, in ``clk`` cycles
+   :header-rows: 1
+
+   * - ``NUM_LANES``
+     - lanes' bound
+     - front end's bound
+     - step by the formula
+     - measured
+   * - 3
+     - 39,188
+     - 21,590
+     - 40,273
+     - 40,268
+   * - 4
+     - 29,309
+     - 21,590
+     - 30,394
+     - 30,389
+   * - 5
+     - 23,565
+     - 21,590
+     - 24,650
+     - 24,645
+   * - 6
+     - 19,679
+     - 21,590
+     - 22,675
+     - 22,670
+
+The measured figures are ``FIGURE step_cycles`` of run ``workload``. At four
+to six lanes that run was made on a copy of the RTL with the default of
+``NUM_LANES`` in ``hms_tile`` changed. The bench counts from the ``CTRL``
+write response to the last pressure beat at the pins, which comes to 5
+cycles less than the formula at every lane count. Every lane count meets the
+budget of 45,000 cycles.
 
 The read lanes add no cycle to a channel's front end. The conductance unit
 keeps its schedule, and the valve positions, ready from cycle 9 after the
@@ -748,8 +808,8 @@ counted a lane at 11,800 cells with a 4,800-cell register file and the
 conductance unit at 3,000. The register file's three read multiplexers, the
 inverter behind nearly every flop and the conductance unit's own FMA and
 inverse square root were missing from it. Three lanes is the smallest count
-that the step allows. The step takes 40,268 cycles at three lanes against
-45,000 (run ``workload``), so a fourth lane is not needed. The cell area after scan
+that the step allows, and it meets the step budget (see Throughput), so a
+fourth lane is not needed. The cell area after scan
 replacement is 14,218 um2 and the macros 11,798 um2 (run trial-place-2), so
 the core at 52% starting utilization is 316.4 by 158.2 um (50,067 um2) and
 the die, with its 2.16 um margin, 320.8 by 162.5 um. The first plan expected
