@@ -186,7 +186,11 @@ clock edge where the reset takes effect is dropped with the partial buffer.
 
 ``cmd_ready`` comes from a register, so one beat beyond the 128th can be
 accepted while the other buffer is still full. It is held at the pins, not
-lost, until a buffer is free.
+lost, until a buffer is free. When that beat is misframed, the framing error
+flag rises once a buffer is free and the ingress takes the beat.
+
+The source may lower ``cmd_valid`` before its beat is transferred, and change
+the beat meanwhile.
 
 Pressure stream
 ---------------
@@ -195,8 +199,16 @@ Each channel sends one record of three beats when it ends. ``prs_first`` is
 high on the first beat of each record. ``prs_last`` is high on the third beat
 of the step's last record. Records leave in completion order, not channel
 order, and of two lanes that end in the same cycle the lower-numbered lane's
-record leaves first. The header says which channel a record belongs to. A receiver starts a
-record at ``prs_first`` and discards any record that it had not completed.
+record leaves first. The header says which channel a record belongs to. A
+receiver starts a record at ``prs_first`` and discards any record that it had
+not completed. While ``prs_ready`` is low, ``prs_valid``, ``prs_first``,
+``prs_last`` and ``prs_data`` hold until the beat is taken.
+
+A step finishes at the ``clk`` edge at which the last beat of its last
+record enters the pressure egress. STATUS, STEP_COUNT and LAST_STEP show the
+finished step from that edge on, and its command buffer is free from the
+next. The egress holds at most seven beats, so up to seven beats of the step
+can leave after it has finished.
 
 .. list-table:: Pressure record
    :header-rows: 1
@@ -247,13 +259,15 @@ earlier. The stages have no reset.
 AXI4-Lite
 ---------
 
-The slave handles one transaction at a time. When a read and a write are both
-waiting, the read goes first. A write needs both its address and data;
-``axi_awready`` and ``axi_wready`` rise together. Accesses are 32 bits wide:
-a write with ``axi_wstrb`` other than 4'hF, or an address with bits 1:0 not
-zero, gets SLVERR and changes nothing. An address that maps to nothing gets
-SLVERR, and a read then returns 0. ``axi_bresp`` and ``axi_rresp`` are OKAY
-(2'b00) or SLVERR (2'b10).
+The slave handles one transaction at a time. It takes the next one at a
+``ctl_clk`` edge at which it is free, which is after the previous response
+has been accepted, and a read waiting then goes first. A write is waiting
+when both its address and its data are valid, and ``axi_awready`` and
+``axi_wready`` rise together. Accesses are 32 bits wide. A write with
+``axi_wstrb`` other than 4'hF, or an access to an address with bits 1:0 not
+zero, gets SLVERR and changes nothing. An address that maps to nothing also
+gets SLVERR. A read answered with SLVERR returns 0. ``axi_bresp`` and
+``axi_rresp`` are OKAY (2'b00) or SLVERR (2'b10).
 
 Register map
 ~~~~~~~~~~~~
@@ -268,12 +282,15 @@ Register map
    * - 0x0000
      - CTRL
      - RW
-     - bit 0 run, bit 1 fixed-pass mode; 0 after core reset
+     - bit 0 run, bit 1 fixed-pass mode, both 0 after core reset. A step
+       samples the mode when it starts. Clearing run lets a step in progress
+       finish and starts no other.
    * - 0x0004
      - STATUS
      - RO
      - bit 0 busy (a step in progress), bit 1 idle (run is 0 and no step in
-       progress), bits 3:2 command buffer full flags
+       progress), bit 2 command buffer of even steps full, bit 3 that of odd
+       steps full
    * - 0x0008
      - STEP_COUNT
      - RO
@@ -282,11 +299,13 @@ Register map
      - LAST_STEP
      - RO
      - bits 7:0 channels not converged, bits 15:8 channels with an error,
-       in the last finished step
+       in the last finished step, 0 after core reset
    * - 0x0010
      - FRAME_ERR
      - RW1C
-     - bit 0 framing error seen; writing 1 clears it
+     - bit 0 framing error seen, cleared by writing 1. It is 0 after core
+       reset, and the beats that the ingress drops after a core reset do not
+       set it.
    * - 0x0014
      - ID
      - RO
@@ -304,6 +323,7 @@ Register map
      - RW
      - half h of segment word a of wheel w at 0x8000 + 2048 w + 8 a + 4 h
 
+Bits that a register does not define read 0 and are ignored on writes.
 Writes to the read-only registers get SLVERR and change nothing. Control and
 status registers are in the core domain, so they read SLVERR while the core is
 in reset.

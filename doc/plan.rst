@@ -143,8 +143,9 @@ once. Its state record is not written, except that the sticky error bit is
 set. Its pressure record carries the pass's results with the error flag.
 The record's converged bit is then 0, and the channel counts in the step's
 error count but not in its count of channels not converged. Word 15 of the
-state record becomes the stored word with the sticky bit set, so the pattern,
-pass count and convergence flag of the previous step stay.
+state record becomes bits 8:0 of the stored word with the sticky bit set and
+bits 31:9 at 0, so the pattern, pass count and convergence flag of the
+previous step stay.
 
 Valve positions
 ~~~~~~~~~~~~~~~
