@@ -242,7 +242,8 @@ The ports behave as follows (Amadora-HMS interface, Resets at the ports).
   and the run bit returns to 0.
 * Core accesses over AXI4-Lite get SLVERR while the core is in reset,
   including one that was outstanding when the reset came. A write answered
-  that way may or may not have taken effect and must be written again.
+  that way, or one whose response a control reset dropped, may or may not
+  have taken effect and must be written again.
 * While the control reset is in effect, every AXI4-Lite ready and valid is
   low and the solver runs on.
 * After a core reset the command ingress drops beats until one with
@@ -250,10 +251,9 @@ The ports behave as follows (Amadora-HMS interface, Resets at the ports).
   was sending, or send one beat with ``cmd_last``, before the next step's 128
   beats.
 * The first access after either reset may come in the first cycle after it
-  ends. The control side sees the core reset for a few cycles longer and
-  answers core accesses with SLVERR meanwhile. The testbench allows 24
-  ``clk`` cycles for this and retries (Verification, Conventions taken from
-  the specification).
+  ends. The control side sees the core reset through its own synchronizer,
+  so core accesses get SLVERR until at most three ``ctl_clk`` cycles after
+  ``rst_n`` rises.
 * Data registers and the banks keep their contents through both resets.
 
 The interface constraints bound each reset pin by 1 ns to the first stages

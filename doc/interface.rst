@@ -368,14 +368,33 @@ Where requests meet:
 Resets at the ports
 -------------------
 
-While the core reset is in effect, ``cmd_ready`` and ``prs_valid`` are low,
-and the control side answers core accesses with SLVERR, including one that
-was outstanding when the reset came. While the control reset is in effect,
-every AXI4-Lite ready and valid is low and the solver runs on. ``rst_n`` must
-be held low for 12 ``clk`` cycles and ``ctl_rst_n`` for 8 ``ctl_clk`` cycles.
-The first access after a reset may come in the first cycle after it ends.
+Each reset acts at the edges of its own clock, ``rst_n`` at those of ``clk``
+and ``ctl_rst_n`` at those of ``ctl_clk``. It acts from the third edge after
+its pin falls until the second after it rises, each one edge later when the
+pin changes too close to an edge for the first synchronizer stage to see it.
+Meanwhile the readies and valids that the tile drives on that clock are low:
+``cmd_ready`` and ``prs_valid`` for the core reset, every AXI4-Lite ready and
+valid for the control reset. During a control reset the solver runs on.
+``rst_n`` must be held low for 12 ``clk`` cycles and ``ctl_rst_n`` for 8
+``ctl_clk`` cycles. The first access after a reset may come in the first
+cycle after it ends.
 
-A write answered with SLVERR because the core reset came while it was
-outstanding may or may not have taken effect, since the core can have
-executed it before the reset cut its response. The host must write it again.
-A write refused for any other reason changes nothing.
+The control side sees the core reset through its own synchronizer on
+``ctl_clk`` and answers core accesses with SLVERR while it sees it. This
+applies to an access outstanding when the reset came, and to core accesses
+until at most three ``ctl_clk`` cycles after ``rst_n`` rises. An access that
+the control side refuses before passing it to the core changes nothing, and
+the host must repeat it.
+
+Two kinds of write may or may not have taken effect, because the core can
+have executed them before a reset cut their response: a write answered with
+SLVERR because the core reset came while it was outstanding, and a write
+whose response a control reset dropped. The host must write either again. A
+write refused for any other reason changes nothing.
+
+A core reset during a step can cut the store of a channel, which writes the
+state record one bank word at a time over 12 cycles. That channel can then
+hold some bank words of the cut step and some of the step before. A channel
+whose pressure record of the cut step the host has received was stored
+whole. Before setting run again, the host must write the state record of
+every other channel, or of all channels, from its own copy.

@@ -602,7 +602,11 @@ request.
        After release the ingress drops command beats until one with
        ``cmd_last`` has passed. A host access outstanding at the control side
        is answered with SLVERR, and core accesses get SLVERR while the core
-       reset is in effect there.
+       reset is in effect there. A store in progress stops, and because the
+       store writes the state record one bank word at a time over 12 cycles,
+       the channel being stored can be left with some bank words of the cut
+       step and some of the step before (see :doc:`interface`, Resets at the
+       ports, for what the host must do).
    * - ``ctl_rst_n``
      - Clears the AXI4-Lite slave. Its ready and valid outputs are low. The
        solver runs on. The core side drops any response to a request from
