@@ -72,7 +72,9 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
      - The front end took 30 to 40 cycles per channel in series with the
        lanes, so three lanes missed the step.
      - medium
-     - The front end fills a next-channel buffer while the lanes run.
+     - The front end fills a next-channel buffer while the lanes run. It
+       delivers a channel every 170 cycles, which sets the step only from
+       six lanes on (specification, Throughput).
      - the model's schedule and ``FIGURE step_cycles`` of run ``workload``
    * - R8
      - A channel needs 77 to 102 words, against 64 behind the cell estimate.

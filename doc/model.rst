@@ -133,6 +133,11 @@ valves closed, the LPA volume falls by 12.270 mm3 in 40 steps while the MC and
 the PO take up 12.271 mm3, so the pump moves fluid from the LPA to the PO and
 on through the discharge valve.
 
+After an error the model keeps bits 31:9 of state word 15, where the tile
+writes them as 0 (Amadora-HMS specification, Check valves and passes). No
+case stores a word 15 with any of those bits set, so the bench does not see
+the difference.
+
 Test cases
 ----------
 
