@@ -1,7 +1,9 @@
+import itertools
 import math
 import random
 import sys
 from collections import Counter
+from dataclasses import dataclass
 from pathlib import Path
 
 from model import fp32
@@ -463,6 +465,149 @@ def check_edge(channels, history):
     return names
 
 
+# CURVE REWRITE
+# Every channel selects curve 0, and the host writes one segment word of each
+# wheel in turn while the step runs. A channel takes each wheel's capacitance
+# from one version of that word, and a wheel belongs to one circuit, so each
+# circuit has one result for each pair of versions of its two wheels. The
+# other segments start at +infinity, with a capacitance that no search
+# reaches.
+REWRITE_CHANNELS = 32
+REWRITE_CHECKED = 4
+REWRITE_CONTROL = 1
+UNREACHED_CAP = 8.0
+INFINITY = Raw(fp32.POS_INF)
+
+
+@dataclass
+class Rewrite:
+    segment: int
+    loaded: dict    # segment: (p_lo, cap)
+    writes: tuple   # (p_lo, cap) of alternate rounds
+
+
+REWRITES = {
+    'rewrite_terms': Rewrite(segment=0, loaded={0: (0.0, 1.5)},
+                             writes=((0.0, 0.25), (0.0, 2.75))),
+    'rewrite_search': Rewrite(segment=8, loaded={0: (0.0, 1.5), 8: (0.0, 0.25)},
+                              writes=((INFINITY, 2.75), (0.0, 0.25))),
+}
+
+
+def segment_word(p_lo, cap):
+    return (bits(cap) << 32) | bits(p_lo)
+
+
+def rewrite_curve(rewrite):
+    return [segment_word(*rewrite.loaded.get(segment, (INFINITY, UNREACHED_CAP))) for segment in range(16)]
+
+
+def rewrite_versions(rewrite, curve):
+    """The loaded word first, then each written word that differs from those before it."""
+    versions = [curve[rewrite.segment]]
+    for p_lo, cap in rewrite.writes:
+        word = segment_word(p_lo, cap)
+        if word not in versions:
+            versions.append(word)
+    return versions
+
+
+def rewrite_channels():
+    channels = workload_channels()[:REWRITE_CHANNELS]
+    for channel in channels:
+        channel.curves = [0] * 4
+    return channels
+
+
+def rewrite_image(curve, segment, wheel_words):
+    image = compliance_image(0)
+    for bank, word in zip(image, wheel_words):
+        bank[0:16] = curve
+        bank[segment] = word
+    return image
+
+
+def settle_circuit(solver, coefficients, pattern, c):
+    """Pressures of circuit c and the pass whose next pattern keeps its check
+    valves (5 when none of four does)."""
+    mask = 0b11 << (2 * c)
+    passes = 0
+    while True:
+        passes += 1
+        result = solver.run(coefficients, pattern)
+        if result.error:
+            raise AssertionError(f'circuit {c}: error in pass {passes}')
+        following = result.next_pattern(pattern)
+        if not (following ^ pattern) & mask:
+            settled = passes
+            break
+        if passes == tile.MAX_PASSES:
+            settled = passes + 1
+            break
+        pattern = following
+    return [result.pressure(c, n) for n in range(frontend.NODES)] + [settled]
+
+
+def check_rewrite(name, rom, channel, versions, image_of, circuits):
+    """Every choice of versions for the four wheels, solved as a whole channel,
+    is the pair of its circuits' results."""
+    count = len(versions)
+    model = tile.Tile([channel.params()], [channel.state()], image_of([versions[0]] * 4), rom)
+    for choice in itertools.product(range(count), repeat=4):
+        model.state[0] = channel.state()
+        model.compliance = image_of([versions[v] for v in choice])
+        result = model.solve_channel(0, channel.commands[0].beat(), fixed_pass=False)
+        settled = 0
+        for c in range(2):
+            entry = circuits[c][choice[2 * c] * count + choice[2 * c + 1]]
+            settled = max(settled, entry[-1])
+            if result.pressures[5 * c:5 * c + 5] != entry[:-1]:
+                raise AssertionError(f'{name}: versions {choice}, circuit {c} differs from the whole channel')
+        if (result.passes, result.converged) != (min(settled, tile.MAX_PASSES), int(settled <= tile.MAX_PASSES)):
+            raise AssertionError(f'{name}: versions {choice}, passes differ from the whole channel')
+        if result.error or result.sticky:
+            raise AssertionError(f'{name}: versions {choice}, error or sticky bit')
+
+
+def write_rewrite_case(name, rewrite, rom):
+    solver = lane.Lane(rom)
+    curve = rewrite_curve(rewrite)
+    versions = rewrite_versions(rewrite, curve)
+    count = len(versions)
+
+    def image_of(wheel_words):
+        return rewrite_image(curve, rewrite.segment, wheel_words)
+
+    lines = []
+    settled = Counter()
+    for index, channel in enumerate(rewrite_channels()):
+        state = channel.state()
+        beat = channel.commands[0].beat()
+        circuits = []
+        for c in range(2):
+            results = []
+            for first, second in itertools.product(versions, repeat=2):
+                wheel_words = [versions[0]] * 4
+                wheel_words[2 * c:2 * c + 2] = [first, second]
+                coefficients, _ = frontend.front_end(state, channel.params(), beat, image_of(wheel_words))
+                results.append(settle_circuit(solver, coefficients, state[frontend.STATE_FLAGS] & 0xF, c))
+            circuits.append(results)
+            lines += [word for result in results for word in result]
+            settled.update(result[-1] for result in results)
+        if index < REWRITE_CHECKED:
+            check_rewrite(name, rom, channel, versions, image_of, circuits)
+
+    folder = CASES / name
+    written = [half for p_lo, cap in rewrite.writes for half in (bits(p_lo), bits(cap))]
+    halves = [half for word in curve for half in (word & fp32.MASK, word >> 32)]
+    write_lines(folder / 'rewrite.hex', [REWRITE_CHANNELS, count, rewrite.segment, REWRITE_CONTROL]
+                + written + halves, 8)
+    write_lines(folder / 'circuits.hex', lines, 8)
+    text = ', '.join(f'{number} settle in pass {passes}' if passes <= tile.MAX_PASSES
+                     else f'{number} do not settle' for passes, number in sorted(settled.items()))
+    return f'{name}: {count} versions a wheel, {sum(settled.values())} circuit results, {text}'
+
+
 # FMA AND RECIPROCAL VECTORS
 PATTERNS = [0x7FFFFF, 0x000000, 0x555555, 0x2AAAAA] + [1 << i for i in range(23)]
 SPECIALS = [0x00000000, 0x80000000, 0x00000001, 0x007FFFFF, 0x80000001, 0x807FFFFF,
@@ -596,6 +741,9 @@ def main():
         flags = ' '.join(f'{r.passes}{"c" if r.converged else ""}{"e" if r.error else ""}'
                          f'{"s" if r.sticky else ""}' for r in (history[0][index], history[1][index]))
         print(f'  channel {index:3d}  {name:<44s} {flags}')
+
+    for name, rewrite in REWRITES.items():
+        print(write_rewrite_case(name, rewrite, rom))
 
     lines, count = fma_vectors()
     write_lines(CASES / 'fma' / 'fma_vectors.hex', lines, 8)
