@@ -85,7 +85,8 @@
       "+test=core_reset",
       "+test=ctl_reset",
       "+test=reset_lengths",
-      "+test=replay"
+      "+test=replay",
+      "+test=curve_rewrite"
     ]
   },
   "spec": "doc/plan.rst",

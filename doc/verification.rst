@@ -28,8 +28,8 @@ The bench has these parts, all in one module except the fabric checker:
   runs drives random data and a random ``cmd_last`` while ``cmd_valid`` is low;
 * a pressure sink that assembles records and compares them with
   ``expect.hex`` by the channel in the header, in any order, for every channel
-  whose images were loaded, and that can hold ``prs_ready`` low for long
-  stretches (see ``backpressure``);
+  whose images were loaded (with ``circuits.hex`` in ``curve_rewrite``), and
+  that can hold ``prs_ready`` low for long stretches (see ``backpressure``);
 * an AXI4-Lite master that runs one access at a time, with optional random
   stalls on ``axi_bready`` and ``axi_rready``;
 * protocol monitors on both streams and on the AXI4-Lite port;
@@ -196,6 +196,69 @@ prints ``BENCH FAIL`` with the time and the values, then stops through
        last request writing ``CTRL``, and with a read as the last request
        before each reset.
      - replay after a one-sided reset
+   * - ``curve_rewrite``
+     - Two steps in converging mode on the first 32 channels of the
+       ``workload`` case, with every wheel on curve 0. While each step runs,
+       the host writes one segment word of wheels 0 to 3 in turn, back to
+       back, alternating between two words from one round to the next. Each
+       record must fit one version of each wheel's word (see below), some
+       circuit must take a written word, and every wheel reads back the last
+       word written.
+     - R5
+
+Compliance rewritten during a step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host write to a compliance bank word is atomic and takes effect at the
+channel's next load. A channel therefore sees each wheel's segment word as one
+version, the one whose ``p_lo`` its search compared, and uses that word's
+``cap`` in both the diagonal and the node term. ``curve_rewrite`` checks this
+in two cases. In both, segment 0 of curve 0 starts as (+0, 1.5), and the
+segments that no search reaches start at +infinity with a capacitance of 8.
+
+* ``rewrite_terms`` rewrites segment 0 as (+0, 0.25) and (+0, 2.75). Every
+  search ends at segment 0, so a wheel may take 1.5, 0.25 or 2.75. A channel
+  that uses one capacitance in the diagonal and another in the node term fits
+  none of these.
+* ``rewrite_search`` starts segment 8 at (+0, 0.25) and rewrites it as
+  (+infinity, 2.75) and back. The caliper pressures are at or above +0, so the
+  old word ends the search at segment 8 with 0.25 and the new word at segment
+  0 with 1.5. A channel that takes 2.75 compared one version and read the
+  other.
+
+A wheel belongs to one circuit, and a circuit's pressures depend only on its
+own coefficients and its own check-valve bits. ``python3 -m model.gen``
+therefore solves each circuit of the 32 channels once for every pair of
+versions of its two wheels, 9 pairs in ``rewrite_terms`` and 4 in
+``rewrite_search``. ``circuits.hex`` holds, per channel, circuit and pair, the
+five pressures and the pass in which the circuit's check valves settle (5
+when none of four does). The channel's pass count is the later of its
+circuits' settling passes, at most 4, and it converged when both settled. The
+generator confirms this on the first four channels against the whole-channel
+model for every choice of the four wheels' versions. ``rewrite.hex`` holds the
+channel count, the versions per wheel, the segment, the ``CTRL`` value, the
+two written words and curve 0 as loaded.
+
+The bench loads the parameter and state records of channels 0 to 31, with the
+curve fields of parameter word 29 set to 0, and curve 0 of every wheel. The
+other channels run on whatever the banks hold and are checked by their
+headers. A record fits when each circuit's pressures equal those of one pair
+and the pass count and converged bit are those of some fitting pair of each
+circuit, with no error and no sticky bit. The writes stop once the 32 records
+are in. Between the cases a core reset ends the first step, and the state
+records and the curves are loaded again, while the parameter banks keep their
+contents. Records that fit no choice are printed as they arrive, and the run
+fails after the second step with both cases' counts, so that one run shows
+both.
+
+With host compliance accesses held off only in the cycles of a solver read
+of that bank (``host_port`` of commit ebc20d9), the run fails in both cases.
+At three lanes it prints the line below, and at six lanes 5 and 16 channels
+fit no choice.
+
+.. code-block:: text
+
+   BENCH FAIL 61774.933 ns curve_rewrite: curve rewritten while running: rewrite_terms: 4 of 32 channels fit no choice of versions (channels 1 9 17 25); rewrite_search: 17 of 32 channels fit no choice of versions (channels 0 2 6 5 9 8 11 13 15 18 20 22 23 24 27 29 31);
 
 Unit bench
 ----------
@@ -489,6 +552,10 @@ seed 2. The runs with random start values and further seeds were made on the
 RTL of the first integration and the earlier bench and have not been
 repeated. The unit bench passes on all 26,336 FMA and 20,868 reciprocal
 vectors.
+
+``curve_rewrite`` simulates 64 us in 0.9 s at three lanes and 62 us in 1.8 s
+at six, on the RTL that holds host compliance accesses off while the front
+end computes a channel.
 
 Project checks
 --------------

@@ -87,6 +87,17 @@ module hms_tile_tb;
   int           case_steps = 0;
   string        case_name;
 
+  // CURVE REWRITE DATA
+  logic [31:0]  rewrite_config [0:39];
+  logic [31:0]  rewrite_circuits [0:3455];
+  string        rewrite_name;
+  int           rewrite_channels = 0;   // channels judged by their circuits' results
+  int           rewrite_pairs;
+  int           rewrite_records;
+  int           rewrite_changed;
+  int           rewrite_misfits;
+  string        rewrite_misfit_list;
+
   // COMMAND SOURCE
   logic [128:0] source_queue [$];
   int           source_valid_pct = 100;
@@ -737,6 +748,8 @@ module hms_tile_tb;
       if (!error || !sticky || passes != 1)
         fail($sformatf("channel %0d with a NaN capacitance: header %h, expected error, sticky and one pass",
                        channel, header[31:0]));
+    end else if (channel < rewrite_channels) begin
+      rewrite_check_record(channel);
     end else if (expected_step >= 0 && exact_channel[channel]) begin
       sink_exact_records++;
       sink_last_exact_channel = channel;
@@ -1649,6 +1662,174 @@ module hms_tile_tb;
     read_expect(ADDR_STEP_COUNT, 32'h0, 32'hFFFF_FFFF, "STEP_COUNT at the end");
   endtask
 
+  // CURVE REWRITE
+  localparam int CIRCUIT_WORDS = 6;        // five pressures and the pass in which the check valves settle
+  localparam int REWRITE_CYCLES = 40000;
+
+  task automatic load_rewrite(input string name);
+    string folder;
+    int    lines;
+    rewrite_name = name;
+    folder = {"tests/cases/", name, "/"};
+    expect_file({folder, "rewrite.hex"}, 40);
+    $readmemh({folder, "rewrite.hex"}, rewrite_config);
+    rewrite_pairs = rewrite_config[1] * rewrite_config[1];
+    lines = rewrite_config[0] * 2 * rewrite_pairs * CIRCUIT_WORDS;
+    if (rewrite_config[0] < 1 || rewrite_config[0] > 32 || rewrite_pairs < 1 || rewrite_pairs > 9
+        || rewrite_config[2] > 15) begin
+      fail($sformatf("case %s: %0d channels, %0d versions, segment %0d", name, rewrite_config[0],
+                     rewrite_config[1], rewrite_config[2]));
+      return;
+    end
+    expect_file({folder, "circuits.hex"}, lines);
+    $readmemh({folder, "circuits.hex"}, rewrite_circuits, 0, lines - 1);
+    rewrite_records = 0;
+    rewrite_changed = 0;
+    rewrite_misfits = 0;
+    rewrite_misfit_list = "";
+    $display("case %s: %0d channels, %0d versions of segment %0d", name, rewrite_config[0], rewrite_config[1],
+             rewrite_config[2]);
+  endtask
+
+  // The workload's images, with every wheel on curve 0
+  task automatic load_rewrite_images(input bit with_params);
+    logic [31:0] word;
+    for (int channel = 0; channel < rewrite_config[0]; channel++) begin
+      if (with_params) begin
+        for (int index = 0; index < 32; index++) begin
+          word = case_params[channel * 32 + index];
+          if (index == 29)
+            word[15:0] = 16'h0;
+          write_ok(ADDR_PARAM + 16'(128 * channel + 4 * index), word);
+        end
+      end
+      for (int index = 0; index < 16; index++)
+        write_ok(ADDR_STATE + 16'(64 * channel + 4 * index), case_state[channel * 16 + index]);
+    end
+    for (int wheel = 0; wheel < 4; wheel++)
+      for (int half = 0; half < 32; half++)
+        write_ok(ADDR_COMPL + 16'(2048 * wheel + 4 * half), rewrite_config[8 + half]);
+  endtask
+
+  function automatic bit rewrite_header_fits(input int channel, input logic [31:0] header, input int fits [0:1]);
+    int settled [0:1];
+    int last;
+    for (int first = 0; first < rewrite_pairs; first++) begin
+      for (int second = 0; second < rewrite_pairs; second++) begin
+        if (!fits[0][first] || !fits[1][second])
+          continue;
+        settled[0] = rewrite_circuits[(channel * 2 * rewrite_pairs + first) * CIRCUIT_WORDS + 5];
+        settled[1] = rewrite_circuits[((channel * 2 + 1) * rewrite_pairs + second) * CIRCUIT_WORDS + 5];
+        last = settled[0] > settled[1] ? settled[0] : settled[1];
+        if (header[10:8] == (last > 4 ? 4 : last) && header[11] == (last <= 4) && header[13:12] == 2'b00)
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A circuit fits a pair of versions when its five pressures are that pair's
+  task automatic rewrite_check_record(input int channel);
+    logic [31:0] words [0:11];
+    int          fits [0:1];
+    int          base;
+    bit          same;
+    bit          misfit;
+    string       text;
+    rewrite_records++;
+    for (int index = 0; index < 12; index++)
+      words[index] = sink_record[index / 4][32 * (index % 4) +: 32];
+
+    misfit = 1'b0;
+    text = "";
+    for (int c = 0; c < 2; c++) begin
+      fits[c] = 0;
+      for (int pair = 0; pair < rewrite_pairs; pair++) begin
+        base = ((channel * 2 + c) * rewrite_pairs + pair) * CIRCUIT_WORDS;
+        same = 1'b1;
+        for (int node = 0; node < 5; node++)
+          same &= words[1 + 5 * c + node] === rewrite_circuits[base + node];
+        fits[c][pair] = same;
+      end
+      if (fits[c] == 0) begin
+        misfit = 1'b1;
+        text = {text, $sformatf(" circuit %0d %h %h %h %h %h", c, words[1 + 5 * c], words[2 + 5 * c],
+                                words[3 + 5 * c], words[4 + 5 * c], words[5 + 5 * c])};
+      end else if (!fits[c][0]) begin
+        rewrite_changed++;
+      end
+    end
+    if (!misfit && !rewrite_header_fits(channel, words[0], fits)) begin
+      misfit = 1'b1;
+      text = $sformatf(" header %h", words[0]);
+    end
+
+    if (misfit) begin
+      rewrite_misfits++;
+      rewrite_misfit_list = {rewrite_misfit_list, $sformatf(" %0d", channel)};
+      $display("%s channel %0d fits no choice of versions:%s", rewrite_name, channel, text);
+    end
+  endtask
+
+  // Rounds of writes, each over wheels 0 to 3, alternate between the two words
+  task automatic rewrite_step();
+    int start;
+    int round;
+    int word;
+    sink_fixed = 1'b0;
+    queue_step(0);
+    wait_source_empty(2000);
+    rewrite_channels = rewrite_config[0];
+    write_ok(ADDR_CTRL, rewrite_config[3]);
+    start = clk_count;
+    for (round = 0; rewrite_records < rewrite_channels; round++) begin
+      word = 4 + 2 * (round % 2);
+      for (int wheel = 0; wheel < 4; wheel++)
+        for (int half = 0; half < 2; half++)
+          write_ok(ADDR_COMPL + 16'(2048 * wheel + 8 * rewrite_config[2] + 4 * half), rewrite_config[word + half]);
+      if (clk_count - start > REWRITE_CYCLES) begin
+        fail($sformatf("%s: %0d of %0d records after %0d cycles", rewrite_name, rewrite_records, rewrite_channels,
+                       REWRITE_CYCLES));
+        break;
+      end
+    end
+    rewrite_channels = 0;
+
+    for (int wheel = 0; wheel < 4; wheel++)
+      for (int half = 0; half < 2; half++)
+        read_expect(ADDR_COMPL + 16'(2048 * wheel + 8 * rewrite_config[2] + 4 * half), rewrite_config[word + half],
+                    32'hFFFF_FFFF, "segment word after the last rewrite");
+    $display("%s: %0d rounds of writes, %0d circuits took a written word, %0d channels fit no choice", rewrite_name,
+             round, rewrite_changed, rewrite_misfits);
+    if (rewrite_changed == 0)
+      fail($sformatf("%s: no circuit took a written word", rewrite_name));
+  endtask
+
+  // Misfits are reported after both steps, so that one run shows both.
+  task automatic run_curve_rewrite();
+    string report;
+    init_tile();
+    load_case("workload");
+    report = "";
+    for (int index = 0; index < 2; index++) begin
+      if (index > 0) begin
+        pulse_core_reset();
+        source_queue.push_back({1'b1, random_beat()});
+        wait_source_empty(100);
+      end
+      load_rewrite(index == 0 ? "rewrite_terms" : "rewrite_search");
+
+      // the parameter banks keep their contents through the core reset
+      load_rewrite_images(index == 0);
+      rewrite_step();
+      if (rewrite_misfits > 0)
+        report = {report, $sformatf(" %s: %0d of %0d channels fit no choice of versions (channels%s);", rewrite_name,
+                                    rewrite_misfits, rewrite_records, rewrite_misfit_list)};
+    end
+    if (report != "")
+      fail({"curve rewritten while running:", report});
+  endtask
+
   // MAIN
   initial begin
     int limit_us;
@@ -1689,6 +1870,7 @@ module hms_tile_tb;
       "ctl_reset": run_ctl_reset();
       "reset_lengths": run_reset_lengths();
       "replay": run_replay();
+      "curve_rewrite": run_curve_rewrite();
       default: fail({"unknown test ", test_name});
     endcase
 
