@@ -143,7 +143,7 @@ Test cases
 
 ``python3 -m model.gen`` writes ``tests/cases/``. It runs the ROM check and the
 sanity checks as well, and fails when any of them fails or when the pass
-exceeds 256 cycles. It takes about 3 seconds. The channels are in bar, mm3 and
+exceeds 256 cycles. It takes about 5 seconds. The channels are in bar, mm3 and
 steps, with random generators seeded by the case name.
 
 Every file holds one hexadecimal number per line, without prefix, 8 digits for
@@ -203,6 +203,13 @@ in ``compl.hex`` and no channel selects them.
      - converging, 2
      - the directed channels below, then random channels; it loads 9
        compliance curves, the other cases 4
+   * - ``rewrite_terms``, ``rewrite_search``
+     - converging, 2
+     - the first 32 ``workload`` channels with every wheel on curve 0, and
+       each circuit's results for every pair of versions of its two wheels'
+       segment word (``circuits.hex``, ``rewrite.hex``), for the bench run
+       ``curve_rewrite`` (Amadora-HMS verification, Compliance rewritten
+       during a step)
    * - ``fma``
      -
      - ``fma_vectors.hex``: lines of a, b, c, control (bit 0 ``neg_prod``,

@@ -67,9 +67,9 @@ before the first step's commands. A run that resets the core mid-frame relies
 on the end of that frame instead.
 
 The control side answers core accesses with SLVERR while it still sees the core
-reset, which lasts a few cycles after the pin is released. We accept SLVERR in
-the first 24 ``clk`` cycles after the release and retry. Later accesses must be
-OKAY. An access in flight when a core reset starts must be answered. If the
+reset, at most three ``ctl_clk`` cycles after the pin is released. We accept
+SLVERR in the first 24 ``clk`` cycles after the release and retry, so the bench
+does not hold the design to that bound. Later accesses must be OKAY. An access in flight when a core reset starts must be answered. If the
 answer to a write is OKAY, the write must have taken effect. If it is SLVERR,
 the word may hold the old or the new value, as :doc:`interface` allows.
 
