@@ -162,3 +162,11 @@ that decided something has its own record beside this file.
      - 0 (lanes-5's global route)
      - 0 after lanes-5's 11 passes; the three ECO routes clean (8, 5 and 4 passes)
      - 16,526 (final database, sign-off)
+   * - lanes-7
+     - lanes-5's global route; detailed route on the lifted and widened trunk guides, the first ECO round with the slew split and the clock nets' wires kept (2,111 new cells; route clean in its sixth attempt after five stops at DRT-1231); ended by the session's stop in the second round
+     - -20.9 (first round's extraction; -51.7 routed before the ECO)
+     - not read
+     - -5.8 (FF, first round's extraction)
+     - 0 (lanes-5's global route)
+     - 0 after 10 passes; first ECO route clean after 10 passes
+     - not read

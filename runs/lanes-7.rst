@@ -172,7 +172,10 @@ on the round's database as on the detailed route, and 60 changed by
 -8% to +32% (57 within 20%); how the router changed them with their
 wires marked fixed is not traced. The
 second round (``13_eco``) started at 01:27 and was running at the
-session's stop.
+session's stop, which ended the run. Its build folder did not survive to
+the next session, and the host port change of commit df9c56e then called
+for a new layout from synthesis (run lanes-8), so lanes-7 ends here
+without a final database or sign-off.
 
 *Trial: unchanged nets fixed.* If the stops came from the router ripping
 up nets that the round left as routed, fixing those nets' wires for the
