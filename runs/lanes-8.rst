@@ -52,4 +52,122 @@ ci-flow``, against 41.2% and 62.2% on lanes-2.
 Detailed route
 --------------
 
-The detailed route started at 13:42.
+The detailed route started at 13:42 and counted, pass by pass,
+
+.. code-block:: text
+
+   58,476  13,849  11,864  533  56  18  18  0
+
+ending with no violation after 8 passes at 14:43 (lanes-7: 10 passes,
+60,598 after the first). The conformance script on this database
+(``scripts/conformance.tcl`` with ``STAGE=routed``, four threads) passes
+every item but the trunk layers:
+
+.. code-block:: text
+
+   FAIL 236 clock trunk nets with 177.47 um of wire and 769 via landings below M5 beyond pin access (pin access 1913.40 um, 33008 landings)
+
+against 262 nets and 241.97 um on lanes-7's detailed route.
+
+ECO
+---
+
+On the detailed route's extraction, before the ECO:
+
+.. code-block:: text
+
+   routed: SS setup worst -15.5 ps
+   routed: SS hold worst -94.3 ps
+   routed: FF hold worst -71.2 ps
+   routed: 64 slew and 0 capacitance violations
+   clk spread at SS before trim round 0: 76.5 ps
+
+(lanes-7's route of lanes-5's tree: -51.7, -17.0 and -24.7 ps, 153 slew
+violations, 78.0 ps). The first round's repair (14:45 to 14:52):
+
+.. code-block:: text
+
+   eco clk trim: 4 buffers
+   eco_hold_pin: 413 scan inputs given a delay cell
+   [INFO RSZ-0032] Inserted 1303 hold buffers.
+   repaired: SS setup worst 10.9 ps
+   repaired: SS hold worst 13.1 ps
+   repaired: FF hold worst 4.2 ps
+   repaired: 0 slew and 0 capacitance violations
+   eco: cells new 1878 resized 69 moved 0, 0 cells beside them, 3857 nets routed again
+   eco: 3615 clock nets not routed again kept their wires across the incremental global route
+   eco: 1 more nets lost their wires to the incremental global route, 3858 nets to route
+
+Its first route attempt stopped at 10% of the first pass (14:59) at a
+pin without access point, on a net that the round had not changed:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin gen_lane\[2\].u_lane.u_rf.g_word\[89\].value\[15\]$_DFF_P_/SE does not have access point
+
+and the second attempt started at once with that net's wire taken. The
+stopped flop's SE net (``net17665``, 63 pins) is not among the round's
+nets, the flop's neighbours within 1 um are the same cells at the same
+places as on the detailed route, and the nearest of the round's 1,878
+new and 69 resized cells lies 5.3 um away (a probe comparing the two
+databases' instances). The attempt's own pin access counted no pin
+without an access point (``#stdCellPinNoAp = 0`` of 382,768). The stops
+therefore do not need a new cell beside the pin, as lanes-7's records
+suggested, and their cause is still not traced.
+
+The second attempt (15:00 to 15:30) ended clean after 8 passes:
+
+.. code-block:: text
+
+   9,764  805  558  59  6  3  3  0
+
+   after eco: SS setup worst -6.1 ps
+   after eco: SS hold worst -18.0 ps
+   after eco: FF hold worst -26.7 ps
+   after eco: 3 slew and 0 capacitance violations
+
+on its own extraction (lanes-7's first round: -20.9, +6.9 and -5.8 ps,
+27 slew violations), for the next rounds to repair. The second round
+(``13_eco``) started at 15:31.
+
+The second round's repair (15:31 to 15:38) left the clock alone:
+
+.. code-block:: text
+
+   eco_hold_pin: 36 scan inputs given a delay cell
+   [INFO RSZ-0032] Inserted 62 hold buffers.
+   repaired: SS setup worst 12.0 ps
+   repaired: SS hold worst 7.5 ps
+   repaired: FF hold worst 5.0 ps
+   repaired: 0 slew and 0 capacitance violations
+   eco: cells new 216 resized 4 moved 0, 0 cells beside them, 426 nets routed again
+   eco: 3643 clock nets not routed again kept their wires across the incremental global route
+   eco: 1 more nets lost their wires to the incremental global route, 427 nets to route
+
+Its route ended clean in its first attempt after 6 passes (1,404 78 38
+3 3 0), and on its own extraction:
+
+.. code-block:: text
+
+   after eco: SS setup worst -4.3 ps
+   after eco: SS hold worst 6.8 ps
+   after eco: FF hold worst 4.1 ps
+   after eco: 1 slew and 0 capacitance violations
+
+The worst slew is 342.0 ps at ``_135456_/Y`` against 320 ps. The third
+round (``14_eco``) started at 15:48.
+
+The third round's repair resized 16 cells and added none (46 nets routed
+again, 47 with the one that lost its wire). Its route ended clean in its
+first attempt after 6 passes (244 5 2 1 1 0), and on its own extraction:
+
+.. code-block:: text
+
+   after eco: SS setup worst 12.0 ps
+   after eco: SS hold worst 6.8 ps
+   after eco: FF hold worst 4.1 ps
+   after eco: 0 slew and 0 capacitance violations
+
+with the worst slew at 319.6 ps against 320 ps (``_135427_/Y``). The
+three rounds and the final database took 1 h 28 min from the detailed
+route's end (14:43 to 16:11).
