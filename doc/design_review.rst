@@ -180,10 +180,12 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        lanes-4), skew met; on run lanes-6 84.0, 75.8 and 71.7 ps, open at
        SS, and clock pin slew 20 pins over 60 ps at TT (39 on lanes-5), all
        on a register-file leaf net whose wire the first ECO round's
-       incremental global route took and sent to the die's edge (the
-       ECO keeps the unchanged clock nets' wires across that route since
-       commit 888bd0c, run lanes-7, not yet signed off); the trunk item
-       (381 trunk nets below M5 on lanes-6) open
+       incremental global route took and sent to the die's edge; on run
+       lanes-8, whose ECO keeps the unchanged clock nets' wires across
+       that route, 80.3, 72.6 and 68.6 ps, open at SS by 0.3 ps, and 21
+       pins over 60 ps at TT (worst 86.5 ps, 152.2 on lanes-6) on one
+       register-file leaf net, open; the trunk item (242 trunk nets and
+       207.13 um below M5 on lanes-8, 381 and 1,966.05 um on lanes-6) open
    * - P4
      - One detailed-route pass left 91,472 violations, which became 2,270
        shorts in the GDS.
@@ -195,8 +197,9 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        after the first);
        sign-off ``lvs``, ``drc`` and ``routing`` found no short, no marker
        beyond the stock classes and no routing rule item on lanes-4 after
-       its ECO, on lanes-5 after both ECO rounds and on lanes-6 after its
-       three (routes clean after 8, 5 and 4 passes)
+       its ECO, on lanes-5 after both ECO rounds, on lanes-6 after its
+       three (routes clean after 8, 5 and 4 passes) and on lanes-8 (detailed
+       route clean after 8 passes, its three ECO routes after 8, 6 and 6)
    * - P5
      - Func mode timed the scan lockup latches into the fabric stages at
        -410.9 ps, since the func SDC left the fabric clock's relation to the
@@ -216,7 +219,8 @@ passes on the current RTL. The bench runs are those of :doc:`verification`.
        chain ends on a fabric flop); full sign-off of run lanes-6, whose
        ECO takes that budget: output hold met in both modes (``scan_out[5]``
        +66.5 ps at SS in shift mode), ``constrained``, ``exceptions`` and
-       ``sdc`` pass
+       ``sdc`` pass; full sign-off of run lanes-8, where setup and hold are
+       met in both modes (+12.0 ps and +2.2 ps) and those checks pass
    * - P6
      - The host port's crossing entries matched nothing, since ``clk`` and
        ``ctl_clk`` are declared related, and two constant AXI response bits

@@ -170,3 +170,11 @@ that decided something has its own record beside this file.
      - 0 (lanes-5's global route)
      - 0 after 10 passes; first ECO route clean after 10 passes
      - not read
+   * - lanes-8
+     - the present RTL (host port of df9c56e) from synthesis with the flow of lanes-7; detailed route, three ECO rounds (cells new 1,878, 216 and 0; the first route clean in its second attempt after one stop at DRT-1231), sign-off: SIGNOFF FAIL on two pending rows that nothing failed under (removed) and clocks open on TT clock slew; core skew 80.3 ps at SS
+     - +12.0 (sign-off; -15.5 routed before the first ECO round)
+     - 0
+     - +2.2 (FF, sign-off)
+     - 0 (four extra passes)
+     - 0 after 8 passes; the three ECO routes clean (8, 6 and 6 passes)
+     - 16,614 (final database, sign-off)

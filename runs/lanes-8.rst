@@ -171,3 +171,80 @@ first attempt after 6 passes (244 5 2 1 1 0), and on its own extraction:
 with the worst slew at 319.6 ps against 320 ps (``_135427_/Y``). The
 three rounds and the final database took 1 h 28 min from the detailed
 route's end (14:43 to 16:11).
+
+Sign-off
+--------
+
+The final database, GDS and views were written by 16:40 and the
+sign-off ran from about 16:43 to 17:11 (``signoff run -j 12 --record``,
+with the project's checks beside it), after the clone was brought to
+commit 884438a, so that it ran the present bench (``curve_rewrite``
+among its runs) and pending rows. Excerpts are in ``runs/lanes-8/``:
+the summary of the sign-off's report (``signoff.txt``), its worst paths
+(``worst_paths.txt``) and the conformance report (``conformance.txt``).
+
+The verdict is SIGNOFF FAIL, 24 checks passed. ``slack`` and
+``electrical`` failed only because nothing failed under the pending rows
+for setup and slew any more, and ``clocks`` stayed open on its clock slew
+row:
+
+.. code-block:: text
+
+   fail pending/setup/func/SS: nothing fails under the pending row hms_tile:slack:setup/func/SS: remove the row
+   fail pending/slew/*: nothing fails under the pending row hms_tile:electrical:slew/*: remove the row
+   fail slew/func/TT: 86.496 ps (at most 60), gen_lane[0].u_lane.u_rf.g_word[22].value[17]$_DFF_P_/CLK; 21 of 20181 pins over
+   fail slew/shift/TT: 86.496 ps (at most 60), gen_lane[0].u_lane.u_rf.g_word[22].value[17]$_DFF_P_/CLK; 21 of 20181 pins over
+
+Both rows are removed from the pending list, and the clock slew row
+names lanes-8's miss.
+
+.. list-table:: lanes-6 and lanes-8 at sign-off
+   :header-rows: 1
+
+   * - item
+     - lanes-6 (RTL before df9c56e)
+     - lanes-8
+   * - setup at SS, worst
+     - -1.9 ps (1 endpoint)
+     - +12.0 ps
+   * - hold, worst
+     - +4.6 ps
+     - +2.2 ps (FF, a scan input)
+   * - slew over the limit
+     - 14 pins at SS, worst 381.5 ps
+     - none
+   * - clock slew over 60 ps at TT
+     - 20 pins, worst 152.2 ps
+     - 21 pins, worst 86.5 ps
+   * - core skew at SS / TT / FF
+     - 84.0 / 75.8 / 71.7 ps
+     - 80.3 / 72.6 / 68.6 ps
+   * - trunk nets below M5 beyond pin access
+     - 381 nets, 1,966.05 um
+     - 242 nets, 207.13 um
+   * - IR drop VDD / VSS
+     - 1.94% / 2.19%
+     - 2.14% / 2.20%
+   * - power on the workload
+     - 41.19 mW
+     - 41.45 mW
+
+``routing``, ``drc``, ``lvs``, ``ir``, ``power``, ``gatesim`` (eleven
+bench runs on the synthesis and final netlists), ``equiv``, ``rtl``,
+``mutants``, ``coverage`` and the rest passed. Of the project's checks,
+scan shift through the eight chains, the reset X-check, the fabric
+crossing on the final netlist and the abstract, netlist and Liberty view
+checks passed; core skew failed at SS by 0.3 ps (earliest sink
+``u_host_port.cmp_bank_wdata[26]``, latest on lane 0's register-file
+word 22, the leaf net of the clock slew miss) and conformance failed on
+the trunk layers alone.
+
+Word 22's leaf net (``clknet_2_2__leaf_...g_word[22].gclk``) drives 7
+register clock pins spread over 29 by 44 um. The first ECO round resized
+its driver from ``BUFx16f`` to ``BUFx24`` among the clock drivers of pins
+over 50 ps, which moved the driver by 1.6 um, and the round routed the
+net again: 99.3 um on the detailed route, 116.1 um after the round and on
+the final database (a probe reading both databases). The ECO judges clock
+pins at SS and FF only, and the TT clock slew check is the sign-off's.
+Why the larger driver and the new route leave the slew above 60 ps at TT
+is not traced, nor are the other 20 pins over the limit read one by one.
