@@ -196,7 +196,10 @@ row:
    fail slew/shift/TT: 86.496 ps (at most 60), gen_lane[0].u_lane.u_rf.g_word[22].value[17]$_DFF_P_/CLK; 21 of 20181 pins over
 
 Both rows are removed from the pending list, and the clock slew row
-names lanes-8's miss.
+names lanes-8's miss. With those rows, ``signoff run --only
+slack,electrical,clocks`` on the same database (its own output folder,
+17:13 to 17:33) gave ``slack`` PASS (36 of 36), ``electrical`` PASS (13
+of 13) and ``clocks`` OPEN on the clock slew row alone.
 
 .. list-table:: lanes-6 and lanes-8 at sign-off
    :header-rows: 1
